@@ -3,7 +3,7 @@ keighley-trc interface
 
 This document gives what you can see of the trace unit at its ports and registers. It is
 complete enough to build a testbench or a driver from. The derivation of sizes, budgets and
-the floorplan is in the plan (``doc/plan.rst``).
+the floorplan is in the keighley-trc plan.
 
 Clocks and resets
 -----------------
@@ -380,7 +380,8 @@ Delta
      - ``KIND``
      - 1 for a record. A header byte of 0 is padding to the end of the word.
 
-A record is at most 8 + 32 + 48 + 32 + 16 + 96 + 16 = 248 bits long. When capture stops, the
+Because a record with a timestamp has no delta, a record is at most 8 + 48 + 32 + 16 + 96 +
+16 = 216 bits long, within the 248 bits that the packer is built for. When capture stops, the
 partial word is filled with 0 and written, so a decoder that reads a zero header skips to the
 next word.
 
@@ -408,7 +409,7 @@ Write pointer
 
 Boundary table
   The table has 64 entries, one for each group of 16 words (entry g covers words 16g to
-  16g + 15). When the first bit of a record is placed in word 16g, entry g is cleared, and
+  16g + 15). When the stream first places any bit in word 16g, entry g is cleared, and
   the first record that then starts anywhere in the group sets it with the address of its
   starting word and its bit offset in that word. When a record starts in the first word of a
   group, the clear and the set happen together and the set wins. All entries are cleared

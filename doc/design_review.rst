@@ -1,0 +1,161 @@
+keighley-trc design review
+==========================
+
+Before design work the plan was checked against the requirements by working concrete cases
+through it: budgets across the clocks and corners, pins against the floorplan, power, and the
+design's own hazards. Each row below is a fault shown by a failing case, and the fix is now
+part of the plan (*keighley-trc plan*) or of the interface specification (*keighley-trc
+interface*). Rows R1 to R12 come from the review of the plan, and rows S1 to S4 from a second
+reading of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run that covers it
+   * - R1
+     - The ECO moved ``clk_core`` to 12.02 ns and left ``clk_cfg`` at 25 ns. The first
+       ``clk_cfg`` edge then falls 0.96 ns after a ``clk_core`` edge, and over the common
+       period the nearest pair of edges closes to 20 ps, so the paths between the domains
+       fail or have to be cut.
+     - Serious
+     - The ``clk_cfg`` period is twice the ``clk_core`` period in every constraint file,
+       from one variable. The ECO sets 12.02 ns and 24.04 ns, and the budget table covers
+       both revisions.
+     - ECO sign-off timing in both modes, and the early check on the ECO constraints
+   * - R2
+     - The throughput figure was taken over what the decoded ring buffer holds. The buffer
+       spans 655 to 780 full-rate cycles, so a 10,000-cycle run reads about 0.07 even with
+       no record lost.
+     - Serious
+     - ``records_per_cycle`` counts captured cycles whose record the packer accepted over
+       the cycles captured. The packer counts lost records. The run compares every word
+       written with the model and decodes the final buffer as a separate check.
+     - Testbench workload run, goal ``bench_records_per_cycle`` at least 1.0
+   * - R3
+     - At full rate a wrapped buffer spans about 655 cycles, and a timestamp fell only every
+       4,096 cycles, so a stop usually left no absolute time in the buffer.
+     - Serious
+     - The first record after each start and the stop record also carry a timestamp.
+     - Testbench ring-mode run that stops far from a 4,096-cycle boundary and decodes the
+       buffer to absolute cycles
+   * - R4
+     - A halt through an event counter used the counter's registered limit flag and reached
+       the pins in cycle 5. A reserve comparator stage would have made it cycle 6, over the
+       limit of 5.
+     - Serious
+     - The sequencer decides on the counter's next value. The halt is at the pins in
+       cycle 4 through a comparator, a counter or ``xtrig_in``.
+     - Testbench halt runs printing ``halt_latency_cycles``, goal
+       ``bench_max_halt_latency_cycles`` at most 5
+   * - R5
+     - In R0 the ``dout1`` pins lie 143 to 531 um along the macro's north edge and ``clk1``
+       at its north-east corner, while cells were allowed only west of the column.
+       ``dout1[31]`` then needs over 530 um of wire (45 to 90 fF against 27.6 fF) and
+       ``clk1`` over 650 um, which breaks the 150 ps clock pin slew. The end margins were
+       about 16 um for 35 to 40 pins each.
+     - Serious
+     - Cell rows with taps and met4 straps in each channel, in end margins of at least 50 um
+       and in a 30 um strip east of the column. Read registers or buffers within about
+       100 um of ``dout1`` and a local buffer for ``clk1``. The core is about 3,830 um tall.
+     - Sign-off electrical checks (capacitance, slew) and clock checks, and the project's
+       floorplan check
+   * - R6
+     - ``addr0``, ``addr1`` and ``wmask0`` carry a 0.04 ns maximum transition that no
+       sky130hd cell meets at the slow corner (a ``buf_16`` gives 0.046 ns into the bare
+       pin). Repair stalls on them and sign-off fails on all of them.
+     - Serious
+     - The flow reads a run-time Liberty copy in which those pins have a reachable 0.1 ns
+       limit, met by a buffer within about 50 um of each pin, and the pins are listed as
+       macro pins with that reason.
+     - Sign-off electrical checks with the macro pins held to the 0.1 ns limit
+   * - R7
+     - An asynchronous clear in one domain reached logic clocked by the other inside its
+       setup window. ``rst_cfg_n`` falling 0.1 to 0.2 ns before a ``clk_core`` edge could
+       split the sequencer's two state bits and raise a false ``core_halt``, and
+       ``rst_core_n`` could upset read data and interrupt causes sampled by ``clk_cfg``.
+       Sign-off does not judge reset crossings.
+     - Serious
+     - Only the synchronizers see a raw reset, and each domain's registers are cleared
+       synchronously by that domain's reset. A ``clk_cfg`` reset stops capture through the
+       normal stop path. S2 completes this fix.
+     - Testbench reset runs: each reset alone in mid-traffic at random phases, at minimum
+       length, both together, from a random start state
+   * - R8
+     - A 64-bit comparator value written in two 32-bit halves during capture was compared
+       torn for at least four ``clk_core`` cycles (PC 0x2000 with the old issue bits), which
+       gave a false match and a halt.
+     - Serious
+     - Comparator, counter and sequencer settings are written only while the sequencer is
+       disabled. At other times the write completes with SLVERR and changes nothing.
+     - Testbench run that writes settings while enabled and expects SLVERR and unchanged
+       matching
+   * - R9
+     - ``xtrig_out`` came from the ``clk_core`` sequencer but was budgeted at 45% of
+       ``clk_cfg``. Launched at 12.5 ns and captured at 25 ns with 11.25 ns outside, it had
+       0.875 ns for clock-to-output and 1.4 mm of wire. A one-cycle ``clk_core`` event could
+       also fall between two ``clk_cfg`` samples and be lost.
+     - Serious
+     - ``irq``, ``xtrig_in`` and ``xtrig_out`` are registered on ``clk_cfg`` beside the
+       south pins. Core events are held for two ``clk_core`` cycles, which always span one
+       ``clk_cfg`` edge, so ``clk_cfg`` samples each once.
+     - Sign-off port budgets, and the testbench cross-trigger run that counts pulses
+   * - R10
+     - The plan called the ``cells`` setting of 68,000 the sign-off ceiling, but sign-off
+       allows the synthesized netlist 1.5 times that setting.
+     - Minor
+     - Wording corrected. ``cells`` is 68,000, twice the planned size, and the netlist may
+       reach 1.5 times that.
+     - Sign-off size check
+   * - R11
+     - The ECO's frozen table covered ports, pins, outline, clock tree and logic, but not the
+       macros' places or the power grid, which the late change also freezes.
+     - Minor
+     - A project script compares macro origins, orientations and supply wiring with the base
+       database as part of the ECO's sign-off.
+     - That script, shown to fail once on a moved macro
+   * - R12
+     - The macro Liberty charges 13.8 pJ on each clock edge, so two ports on a free-running
+       ``clk_core`` draw about 4.4 mW per macro, over the 2.5 mW that the IR analysis takes.
+     - Minor
+     - Port 1's clock runs only for readback and port 0's only in cycles that write its
+       bank, through the clock gate wrapper. Sign-off adds 2.5 mW per macro.
+     - Sign-off power and IR drop figures
+   * - S1
+     - Boundary entries recorded only a record that starts in the first word of their
+       16-word group. A steady loop whose records never start in a group's first word leaves
+       all 64 entries invalid, and a wrapped buffer cannot be decoded.
+     - Serious
+     - An entry holds the first record start anywhere in its group, as the word index and
+       the bit offset.
+     - Testbench steady-loop run
+   * - S2
+     - The reset synchronizers asserted their outputs asynchronously, and those outputs drove
+       synchronous clears. A clear that arrives at an arbitrary time reaches the D input of a
+       register that feeds the other domain inside its setup window, so the other domain can
+       sample a half-cleared value.
+     - Serious
+     - Fully synchronous synchronizers, with both edges of each reset through two flip-flops
+       and no asynchronous clear. Every register is cleared synchronously.
+     - Testbench reset runs at minimum length in each cycle of a transfer between the clocks,
+       and the sign-off crossings check
+   * - S3
+     - The plan set no limit on the skew between the ``clk_core`` and ``clk_cfg`` ports at
+       chip level, although the paths between the clocks are single-cycle. Any skew that
+       the chip adds comes straight off their setup or hold margin.
+     - Serious
+     - The integration notes limit the port skew to 100 ps at every corner in either
+       direction, and the constraints add it to the setup and hold uncertainty of every path
+       between the clocks.
+     - Sign-off timing in both modes
+   * - S4
+     - The behaviour after a reset of the core domain alone, with ``CTRL.ENABLE`` still set,
+       was undefined. Capture could re-arm by itself when the reset ends.
+     - Serious
+     - A core reset clears ``CTRL.ENABLE`` in the ``clk_cfg`` domain through a timed path,
+       and the sequencer stays disabled until software writes ``ENABLE`` again.
+     - Testbench core reset run

@@ -1,0 +1,493 @@
+keighley-trc plan
+=================
+
+keighley-trc is the trace unit of the eight-slot VLIW DSP core. It registers the core's
+160-bit observation bus in each ``clk_core`` cycle, and a trigger of masked comparators,
+event counters and a four-state sequencer decides which bundles are traced and when the core
+is asked to halt. Each traced bundle becomes one record with a cycle delta, the records are
+packed into 128-bit words, and the words are written into a 16 KB buffer of eight SRAM
+macros. Software configures the unit and reads the buffer back over AXI4-Lite. What you see
+at the ports and registers is specified in *keighley-trc interface*, and the modules and
+their signals in *keighley-trc units*.
+
+The block is one flat sky130hd level, ``keighley_trc``. It is signed off at 80 MHz, and the
+routed database is then taken to 83.2 MHz by timing ECO for the next stepping of the core.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Base period
+     - After ECO
+     - Logic
+   * - ``clk_core``
+     - 12.5 ns (80 MHz)
+     - 12.02 ns (83.2 MHz)
+     - Capture, trigger, encoder, packer, buffer and both SRAM ports
+   * - ``clk_cfg``
+     - 25 ns
+     - 24.04 ns
+     - AXI4-Lite slave, register banks, ``irq``, ``xtrig_in``, ``xtrig_out``
+
+``clk_cfg`` is ``clk_core`` divided by two outside the block, and each of its rising edges
+coincides with a rising edge of ``clk_core``. The clocks are synchronous and are timed
+together, with no clock groups. Every constraint file derives the ``clk_cfg`` period as twice
+the ``clk_core`` period from one variable, so the ECO moves both. A path between the domains
+is timed over one ``clk_core`` period, from a launch edge to the next edge of the capturing
+clock, and needs no multicycle exception. The chip may skew the two clock ports by up to
+0.1 ns in either direction, and each path between the clocks carries that 0.1 ns on top of
+its uncertainty (see `Timing budgets`_).
+
+A signal between the domains leaves a flip-flop or a register bank. An event from the core
+domain is held for two ``clk_core`` cycles, which always span one ``clk_cfg`` edge, so
+``clk_cfg`` samples it once. The readback uses a four-phase handshake. Neither needs to know
+on which ``clk_core`` edge ``clk_cfg`` rises. The two trees are balanced against each other,
+and a project script measures the skew between their sinks. Clock gates
+(``sky130_fd_sc_hd__sdlclkp`` behind a wrapper) sit on the comparator banks, the register
+banks and the SRAM port clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``, ``scan_en``
+     - Clocks
+     - Setup uncertainty
+   * - ``func``
+     - 0, 0
+     - As above
+     - 0.375 ns (``clk_core``), 0.75 ns (``clk_cfg``)
+   * - ``shift``
+     - 1, 1
+     - Both ports 50 ns (20 MHz), in phase
+     - 1.5 ns
+
+Setup uncertainty is 3% of the period and hold uncertainty is 50 ps in both modes.
+
+Resets
+------
+
+``rst_core_n`` resets the ``clk_core`` domain and ``rst_cfg_n`` the ``clk_cfg`` domain. Each
+pin enters its domain through a synchronizer of two flip-flops with no asynchronous clear, so
+both the assertion and the release of a reset act at a clock edge. Every other register is
+cleared synchronously by the synchronizer's output, and clock gates are held open while
+their domain is in reset so that the clear reaches all registers. The clock must therefore
+run during reset. The minimum lengths (8 ``clk_core`` cycles and 4 ``clk_cfg`` cycles) and
+the behaviour of each domain during a reset of the other are given in *keighley-trc
+interface*, section Clocks and resets.
+
+An earlier plan asserted the synchronizer outputs asynchronously. That was changed because a
+clear asserted at an arbitrary time reaches the D inputs of the registers that feed the other
+domain inside their setup window, and the other domain can then sample a half-cleared value.
+With fully synchronous synchronizers each clear is an ordinary timed path.
+
+The path from each reset pin to the first flip-flop of its synchronizer is bounded by a
+``set_max_delay`` of one period of its own clock that ignores clock latency, and its hold
+check is cut. These are
+the only asynchronous inputs of the block. In ``scan_mode`` each synchronizer is bypassed and
+its pin drives the clears directly, so that a tester controls them.
+
+Trigger pipeline and halt latency
+---------------------------------
+
+A bundle at the pins in cycle 0 moves through the registers below. The debugger's skid
+allowance limits the halt to 5 cycles after the matching bundle reaches the pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - End of cycle
+     - Registers loaded
+   * - 0
+     - Two capture copies at the pins, one for the trigger and one for the encoder
+   * - 1
+     - Comparator hits, bundle summary (any issue, any stall)
+   * - 2
+     - Counters, sequencer state and the bundle's trace flags
+   * - 3
+     - ``core_halt`` and ``core_trig``
+
+``core_halt`` is therefore at the pins in cycle 4, one cycle inside the limit. The sequencer
+decides on each counter's next value (the count plus this cycle's event, against the limit),
+not on a registered limit flag, so a halt through a counter has the same latency as one
+through a comparator. A cross-trigger event from ``xtrig_in`` enters the sequencer stage in
+the first ``clk_core`` cycle after the ``clk_cfg`` edge that samples it.
+
+The encoder holds the bundle for two cycles inside itself so that in cycle 3 it meets the
+sequencer's flags for the same bundle. The bundle that starts capture is then the first
+traced, and the one that stops it the last.
+
+Records and throughput
+----------------------
+
+The record format is given in *keighley-trc interface*, section Record stream. Its longest
+form is the sum of all fields:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+   * - Header
+     - 8
+   * - Delta
+     - 32
+   * - Timestamp
+     - 48
+   * - PC
+     - 32
+   * - Issue and retire masks
+     - 16
+   * - Operation classes, eight slots
+     - 96
+   * - Stall reason
+     - 16
+   * - Total
+     - 248
+
+The record bus between encoder and packer is 248 bits wide. The bound is loose, because a
+record with a timestamp has no delta and a delta never needs 32 bits inside a capture, but
+the argument below holds for any record of 248 bits or less.
+
+Let p (0 to 127) be the fill position of the partial word. A record of length L ends at bit
+p + L of the stream window that starts with the partial word. Since p + L is at most
+127 + 248 = 375, which is less than 3 x 128 = 384, at most two words complete in one cycle.
+Two consecutive words go to different banks, because the bank is bit 0 of the word address,
+and each bank's write port takes one word a cycle. The packer can therefore accept one
+record in every cycle, and the core does not stall. A record is lost only in stop mode,
+when the buffer is full.
+
+The buffer holds 1,024 x 128 = 131,072 bits, about 655 cycles of 200-bit records. That is why
+the first record after a start and the stop record carry a timestamp in addition to the one
+in every 4,096th cycle.
+
+The throughput figure ``records_per_cycle`` is measured by the testbench's sustained
+full-rate run in ring mode. It counts the captured cycles whose record the packer accepted,
+alone or folded into a run record, over all captured cycles, and must be at least 1.0. The
+same run compares every word written with the reference model.
+
+Packer
+------
+
+The only one-cycle recurrence that matters is the fill position:
+
+.. code-block:: text
+
+   p' = (p + L) mod 128
+   n  = (p + L) div 128      (words completed, 0 to 2)
+
+L comes from the encoder's output register, so the loop is an 8-bit adder and a 7-bit
+register. The word address counter adds n in the same cycle and is shorter still.
+
+The shift of each record by p is feed-forward. The record and the value of p that belongs
+to it are registered together into the shifter stage, a barrel shifter of seven levels with
+a 376-bit output. Each select bit of a level drives up to 376 muxes, so the pointer register
+of that stage is kept in four copies per bit, each driving about 100 selects.
+
+The merge stage ORs the shifted record into the partial word and keeps one of three 128-bit
+slices as the new partial word, selected by the registered n. This is one level of logic.
+Completed words leave in an even and an odd lane by word address parity. Each lane register
+holds 128 data bits, the row address and a valid bit, and is registered again beside its
+macros, so the 128-bit buses cross the floorplan in a full cycle.
+
+When capture stops, the packer fills the partial word with zeros and writes it. It counts
+the records that it could not take, and that count must stay zero except in stop mode.
+
+Buffer memories
+---------------
+
+The buffer uses eight ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros (512 x 32 bits,
+683.10 x 416.54 um), which have a typical Liberty view only. Figures that rest on that view
+are estimates, and sign-off derates the macros by 10% instead of 5%.
+
+Bank b holds the words whose address has bit 0 equal to b. Each bank is four macros side by
+side, and slice k holds bits 32k+31 to 32k of a word. Word w is in bank w[0], row w[9:1].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Use
+     - Clock
+   * - 0 (read-write)
+     - Writes only, the whole 32-bit slice (``wmask0`` all ones). ``dout0`` is unused.
+     - ``clk_core``, gated to run only in cycles that write the bank
+   * - 1 (read)
+     - Readback
+     - ``clk_core``, gated to run only for a readback
+
+The Liberty charges 13.8 pJ on each edge of a port clock, rising and falling, whether or
+not the port is selected. A free-running clock would cost 2 x 13.8 pJ x 80 MHz = 2.2 mW per
+port, or 4.4 mW per macro. With the gates, port 0 runs only in cycles that write its bank
+and port 1 is idle during capture, so a macro draws at most about 2.2 mW at 80 MHz and
+2.3 mW at 83.2 MHz (typical model). This is inside the 2.5 mW per macro that the IR analysis
+takes.
+
+The address and mask pins (``addr0``, ``addr1``, ``wmask0``) carry a 0.04 ns maximum
+transition that no sky130hd cell meets at the slow corner. A ``buf_16`` gives about
+0.046 ns into the bare pin. The flow therefore reads a run-time copy of the macro Liberty
+in which the limit on those pins is 0.1 ns. Each pin is driven by a buffer placed within
+about 50 um of it, which gives about 0.06 ns at the slow corner (estimate). Sign-off lists
+the pins as macro pins with this reason and holds them to the 0.1 ns limit.
+
+The read data (``dout1``) change after the falling edge of ``clk1``, 0.38 to 0.53 ns after
+it in the typical view. They are registered at the next rising edge, so readback is a
+half-cycle path (see `Timing budgets`_). ``dout1`` allows only 27.6 fF, so each bit's read
+register or buffer is placed within about 100 um of its pin.
+
+A readback moves from ``clk_cfg`` to ``clk_core`` as a level request, is issued on port 1 and
+returns with a four-phase handshake (*keighley-trc units*, section Signals between units). A
+read of the word that port 0 writes in the same cycle is issued one cycle later, because the
+macro gives no defined read data for a row written in the same cycle.
+
+Boundary table
+--------------
+
+After a wrap, a decoder needs a record boundary to start from. The buffer keeps 64 entries,
+one for each group of 16 words. Entry g is cleared when the stream first places bits in word
+16g, and is set by the first record that then starts anywhere in the group. It holds a valid
+bit, the word index inside the group (4 bits) and the bit offset in that word (7 bits), which
+are 12 bits and 768 flip-flops in all. The register view adds the group number to give the
+full word address.
+
+Because an entry records a start in any of its 16 words, a steady loop whose records never
+start in a group's first word still leaves a valid entry in every group that holds a record
+start. The decoding rule is given in *keighley-trc interface*, section Buffer.
+
+Size
+----
+
+The first estimate, in cells after synthesis with eight comparators, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+   * - Capture
+     - 400
+   * - Comparators (8)
+     - 6,000
+   * - Counters and sequencer
+     - 1,500
+   * - Encoder
+     - 3,000
+   * - Packer
+     - 6,000
+   * - Buffer and boundary table
+     - 2,000
+   * - AXI slave and registers
+     - 3,000
+   * - Total
+     - about 22,000
+
+The planned size is 34,000 cells. ``NUM_COMPARATORS`` (4 to 12) is the only sizing
+parameter, and it is set after the first synthesis to the value that comes nearest to
+34,000. At about 750 cells per comparator, 12 comparators would give about 25,000 cells by
+this estimate. If the first synthesis also falls short at 12, the planned size is corrected
+in this plan, and no logic is added to reach it. Throughput does not depend on the
+comparator count.
+
+The specification's ``cells`` setting is 68,000, twice the planned size, because synthesis
+settings alone move the count by half. Sign-off allows the synthesized netlist 1.5 times
+that setting.
+
+Floorplan
+---------
+
+The core is a rectangle taller than wide. Its long west edge faces the DSP core, and the
+eight macros form one column along the east edge.
+
+Core height
+  The column sets the height. Eight macros, seven channels of 55 um between them and a
+  margin of 55 um at each end give 8 x 416.54 + 7 x 55 + 2 x 55 = 3,827 um. Rounded to
+  whole rows, the core is about 3,830 um tall.
+
+Core width
+  At RTL freeze the outline is set for 45% utilization, counting standard cells, taps and
+  macros over the core area. The macros cover 8 x 683.10 x 416.54 um = 2.28 mm2. With the
+  planned 0.45 mm2 of cells, the core is (0.45 + 2.28) / 0.45 = 6.07 mm2, and with the
+  3,830 um height it is about 1,590 um wide. The width is recomputed from the cell area
+  measured at the first global placement of the frozen netlist, and the die area then
+  becomes a goal in the limits.
+
+Macro column
+  The macros are placed in R0 from south to north in the order below, with their east edges
+  30 um inside the core's east edge and their west edges at x of about 877 um. The two
+  macros of each slice are neighbours, so the bank select for a readback sits in the channel
+  between them, and both lanes run the full height of the column with equal length.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Position from south
+       - Bank, slice
+       - Lower edge y (um, about)
+     * - 0
+       - 0, 0
+       - 55
+     * - 1
+       - 1, 0
+       - 527
+     * - 2
+       - 0, 1
+       - 998
+     * - 3
+       - 1, 1
+       - 1,470
+     * - 4
+       - 0, 2
+       - 1,941
+     * - 5
+       - 1, 2
+       - 2,413
+     * - 6
+       - 0, 3
+       - 2,884
+     * - 7
+       - 1, 3
+       - 3,356
+
+Why R0 and the channels
+  In R0, port 0's clock, chip select, write enable and ``addr0[8:2]`` leave the macro's west
+  edge and face the logic. ``din0``, ``wmask0``, ``addr0[1:0]`` and ``addr1[8:7]`` leave its
+  south edge, ``dout1``, ``clk1`` and ``addr1[1:0]`` its north edge, and ``addr1[6:2]`` and
+  ``csb1`` its east edge. The ``dout1`` pins lie 143 to 531 um from the macro's west edge and
+  ``clk1`` is 654 um from it. A register west of the column would put up to 530 um of wire on
+  a ``dout1`` pin (about 45 to 90 fF against its 27.6 fF limit) and over 650 um between the
+  ``clk1`` pin and its last buffer, which would break the 150 ps clock pin slew. Every channel,
+  both end margins and a strip of 30 um east of the column therefore hold cell rows with taps
+  and met4 straps. A channel holds the write registers and pin buffers of the macro above it,
+  the read registers of the macro below it, and the port-1 clock gate and address buffers of
+  both. The 55 um (20 rows) leave room for the roughly 80 horizontal nets that each channel
+  carries (estimate) on met1 and met3. Rows narrower than 14 um beside a macro get no taps,
+  which is why the east strip is 30 um.
+
+Logic placement
+  The capture flops are placed within 50 um of their pins. Comparators and the sequencer sit
+  beside the capture band, the encoder and packer between it and the column at mid-height,
+  and the AXI slave and register banks at the south, near their pins. The lanes run north
+  and south on met2 and met4 west of the column and turn east into the channels.
+
+Pins
+  ``core_obs`` is placed in bit order on met3 along the middle 800 um of the west edge
+  (y from about 1,515 to 2,315 um), with ``core_halt`` and ``core_trig`` beside it, at a
+  pitch of about 5 um. The AXI, interrupt, cross-trigger, clock, reset and scan ports are
+  placed on met2 along the south edge, west of the column. ``VPWR`` and ``VGND`` are the
+  met5 strap ends on the west and east edges.
+
+Routing
+  Signals use met1 to met5, and the routing top layer is met5. The macros block met1 to
+  met4, so only met5 crosses them.
+
+Power grid and IR drop
+----------------------
+
+The grid has met1 rails along the rows, met4 vertical straps (1.6 um wide at a 27.14 um
+pitch) over all row regions, including the channels, margins and east strip, and met5
+horizontal straps (1.6 um at a 27.2 um pitch) over the whole core. The met5 straps drop to
+the macros' met4 ``vccd1`` and ``vssd1`` pins. The block's supply pins are the met5 strap
+ends on the west and east edges, and the IR analysis is fed there alone.
+
+Each macro is taken at 2.5 mW at full trace rate, which sign-off adds to what the workload's
+activity gives. The static drop must stay within 3% of the supply on each rail, about 48 mV
+at 1.60 V.
+
+An estimate of the drop follows. The macros draw 20 mW and the logic about 40 mW (about
+6,000 flip-flops at roughly 3 uW of clock pin power each, plus the tree and data), so the
+block draws about 38 mA at 1.60 V. Each net has about 70 met5 straps of 28 ohm end to end
+(0.0285 ohm/sq x 1,590 um / 1.6 um), so a strap carries about 0.54 mA. A strap fed from both
+ends and loaded evenly drops I x R / 8, about 2 mV, and the met4 straps, vias and rails add a
+few millivolts. The drop is therefore about a tenth of the limit. The macros sit next to the
+east feed, which helps further.
+
+Timing budgets
+--------------
+
+The slow corner is ss, 1.60 V, 100 C with extracted parasitics and 5% on-chip variation. The
+macros use their typical view with 10% derate. Each budget below is the time left for the
+block's logic and wire, after the outside delay and the setup uncertainty. Port budgets
+count from the mean clock arrival at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - At 12.5 ns (ns)
+     - At 12.02 ns (ns)
+   * - ``core_obs`` pin to capture flop (outside 65%)
+     - 4.375 - 0.375 = 4.0
+     - 4.207 - 0.375 = 3.832
+   * - Flop to ``core_halt``, ``core_trig`` (outside 65%)
+     - 4.0
+     - 3.832
+   * - ``clk_core`` register to register (comparators, packer loop and shifter, lanes, SRAM
+       write)
+     - 12.5 - 0.375 = 12.125
+     - 12.02 - 0.375 = 11.645
+   * - SRAM read data, falling edge to the next rising edge
+     - 6.25 - 0.375 = 5.875
+     - 6.01 - 0.375 = 5.635
+   * - ``clk_core`` to ``clk_cfg`` register
+     - 12.5 - 0.85 = 11.65
+     - 12.02 - 0.85 = 11.17
+   * - ``clk_cfg`` to ``clk_core`` register
+     - 12.5 - 0.475 = 12.025
+     - 12.02 - 0.475 = 11.545
+   * - ``clk_cfg`` register to register
+     - 25 - 0.75 = 24.25
+     - 24.04 - 0.75 = 23.29
+   * - ``s_axi_*`` port to or from flop (outside 40%)
+     - 15 - 0.75 = 14.25
+     - 14.424 - 0.75 = 13.674
+   * - ``irq``, ``xtrig_*`` to or from flop (outside 45%)
+     - 13.75 - 0.75 = 13.0
+     - 13.222 - 0.75 = 12.472
+   * - Scan ports in ``shift`` (outside 40% of 50 ns)
+     - 30 - 1.5 = 28.5
+     - 28.5
+
+A path between the clocks takes the setup uncertainty of its capturing clock plus the 0.1 ns
+port skew, and a hold uncertainty of 0.05 + 0.1 = 0.15 ns. The ECO keeps the specification's
+setup uncertainties of 0.375 ns and 0.75 ns, which are 14 ps and 29 ps above 3% of the
+faster periods.
+
+The tight budgets are at the west pins. At 12.02 ns the pin path has 3.83 ns for an input
+buffer, under 50 um of wire and a scan flop's setup, and the comparators load only the
+trigger copy of the capture register, not the pins. The SRAM read path has 5.64 ns for an
+access of 0.53 ns (0.58 ns with the 10% derate) and under 100 um of wire. The packer's adder
+loop and seven-level shifter are well inside 11.6 ns.
+
+Test
+----
+
+The block has full scan. About 6,000 flip-flops are expected (estimate), in 16 chains of at
+most 500 flip-flops. No chain mixes the two clocks, so shift paths stay within one clock
+tree and need no lock-up latches. The chains are stitched by location after the first
+global placement, and the number of chains on each clock follows the flip-flop count of each
+domain. If synthesis gives more than 8,000 flip-flops, 16 chains cannot hold them, and the
+scan ports in *keighley-trc interface* must be widened before the outline is frozen.
+
+In ``shift`` both clock ports run at 20 MHz in phase, each clock gate is forced open by
+``scan_en`` through its test enable, and the reset synchronizers pass their pins through. A
+project script shifts a pattern through every chain. The SRAM macros are not on the chains.
+
+Timing ECO
+----------
+
+The netlist freezes at 80 MHz, and the 80 MHz database is delivered as well. The
+83.2 MHz revision is reached by timing ECO rounds on the routed database, with ``clk_core``
+at 12.02 ns and ``clk_cfg`` at 24.04 ns. The outline, macros, pins, power grid and clock tree
+stay frozen, and no function changes. A round may resize, buffer or move cells, then route
+the touched nets again, and at most 3% of the base database's instances may be added,
+resized or moved across all rounds. Each round's WNS, TNS and instance count go into the run
+table.
+
+The ECO has a separate sign-off configuration with the same limits, the tighter periods, a
+frozen table on the base routed database (ports, pins, outline, clock tree, logic) and the
+3% goal. The macros' places and the supply wiring are not covered by that table, so a
+project script compares them with the base database. To keep the ECO small, the base flow
+repairs toward 12.02 ns wherever that costs no area.
