@@ -28,7 +28,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=halts +seed=2",
+      "+test=stop_full +seed=3",
+      "+test=ring_stop +seed=4",
+      "+test=readback +seed=5",
+      "+test=settings +seed=6",
+      "+test=events +seed=7",
+      "+test=resets +seed=8",
+      "+test=reset_sweep +seed=9",
+      "+test=steady_loop +seed=10",
+      "+test=axi +seed=11",
+      "+test=records +seed=12"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/trc_model.sv",
