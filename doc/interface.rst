@@ -32,7 +32,9 @@ Each reset pin passes through two flip-flops of its own clock, with no asynchron
 before it reaches any other register. Both edges of a reset therefore act on the domain at a
 clock edge: the domain enters reset at the second rising edge of its clock at which the pin
 is sampled low, and leaves reset at the second rising edge at which the pin is sampled high.
-Every other register of the domain is cleared synchronously by that output. Clock gates stay
+Every other register of the domain is cleared synchronously by that output, so registers and
+the outputs that leave them take their reset values one edge later, at the third rising edge
+after the pin is sampled low. Clock gates stay
 open while their domain is in reset, so every register sees the clear.
 
 .. list-table:: Minimum reset lengths
@@ -276,8 +278,7 @@ A condition register (``COND_START``, ``COND_STOP``, ``COND_HALT``, ``COND_TRIG`
 32-bit mask over the event vector. The condition holds for a bundle when any selected event
 is 1.
 
-* DISABLED goes to ARMED in the cycle after the sequencer sees ``CTRL.ENABLE`` change from 0
-  to 1. Arming clears the buffer's write pointer, fill position, full and wrapped flags,
+* DISABLED goes to ARMED in the cycle after the sequencer sees ``CTRL.ENABLE`` at 1. Arming clears the buffer's write pointer, fill position, full and wrapped flags,
   dropped count and boundary table.
 * In ARMED, a bundle for which the start condition holds is the first traced, and the state
   becomes CAPTURE. If the stop condition holds for the same bundle, it is also the last
