@@ -1,7 +1,7 @@
 // keighley-trc trace unit
 
 module keighley_trc #(
-    parameter NUM_COMPARATORS = 8
+    parameter NUM_COMPARATORS = 12
 ) (
     input  wire         clk_core,
     input  wire         clk_cfg,

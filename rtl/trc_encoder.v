@@ -157,27 +157,49 @@ module trc_encoder (
         end
     end
 
+    // Leave the delta field out of the first record after arming, because the delta counter
+    // has run freely since the last capture.
     wire delta_unit = (delta == 13'd1);
     wire delta_byte = (delta[12:8] == 5'd0);
-    wire [1:0] delta_size = (timestamp | delta_unit) ? 2'd0 : delta_byte ? 2'd1 : 2'd2;
-    wire [47:0] prefix = timestamp ? bundle_time : {35'd0, delta & {13{~delta_unit}}};
-    wire [5:0] prefix_length = timestamp ? 6'd48 : {1'b0, delta_size, 3'b000};
+    wire delta_absent = trace_first | delta_unit;
+    wire [1:0] delta_size = delta_absent ? 2'd0 : delta_byte ? 2'd1 : 2'd2;
 
-    // Third stage: header, prefix and length
+    // Place the timestamp after the delta field
+    wire [47:0] stamp = bundle_time & {48{timestamp}};
+    reg [63:0] prefix;
+
+    always @(*) begin
+        case (delta_size)
+            2'd1: prefix = {8'd0, stamp, delta[7:0]};
+            2'd2: prefix = {stamp, 3'd0, delta};
+            default: prefix = {16'd0, stamp};
+        endcase
+    end
+
+    wire [6:0] prefix_length = {2'b00, delta_size, 3'b000} + {1'b0, timestamp, timestamp, 4'b0000};
+
+    // Third stage: header, prefix, body and the parts of the length
+    // Register the body shift as one-hot selects and sum the length in the output stage.
+    // delta_size already steers the 64-bit prefix, and a decoder or an adder behind it would
+    // make the longest path of the encoder.
     reg [7:0]   header_q;
-    reg [47:0]  prefix_q;
-    reg [1:0]   placement_q;
+    reg [63:0]  prefix_q;
+    reg [6:0]   prefix_length_q;
+    reg [2:0]   delta_shift_q;
+    reg         stamp_shift_q;
     reg [159:0] body_q;
-    reg [7:0]   length_q;
+    reg [7:0]   body_bits_q;
     reg         valid_q;
     reg         last_q;
 
     always @(posedge clk) begin
         header_q <= {2'b01, trace_last, trace_first, body_stalled, timestamp, delta_size};
         prefix_q <= prefix;
-        placement_q <= timestamp ? 2'd3 : delta_size;
+        prefix_length_q <= prefix_length;
+        delta_shift_q <= {delta_size == 2'd2, delta_size == 2'd1, delta_size == 2'd0};
+        stamp_shift_q <= timestamp;
         body_q <= body;
-        length_q <= 8'd8 + {2'b00, prefix_length} + body_bits;
+        body_bits_q <= body_bits;
         last_q <= trace_last;
     end
 
@@ -189,22 +211,16 @@ module trc_encoder (
         end
     end
 
-    // Shift the body past the prefix
-    reg [239:0] placed_body;
-
-    always @(*) begin
-        case (placement_q)
-            2'd0: placed_body = {80'd0, body_q};
-            2'd1: placed_body = {72'd0, body_q, 8'd0};
-            2'd2: placed_body = {64'd0, body_q, 16'd0};
-            2'd3: placed_body = {32'd0, body_q, 48'd0};
-        endcase
-    end
+    // Shift the body past the delta field, then past the timestamp
+    wire [175:0] delta_placed_body = ({16'd0, body_q} & {176{delta_shift_q[0]}})
+        | ({8'd0, body_q, 8'd0} & {176{delta_shift_q[1]}})
+        | ({body_q, 16'd0} & {176{delta_shift_q[2]}});
+    wire [223:0] placed_body = stamp_shift_q ? {delta_placed_body, 48'd0} : {48'd0, delta_placed_body};
 
     // Output stage
     always @(posedge clk) begin
-        record <= {placed_body | {192'd0, prefix_q}, header_q};
-        record_length <= length_q;
+        record <= {16'd0, placed_body | {160'd0, prefix_q}, header_q};
+        record_length <= 8'd8 + {1'b0, prefix_length_q} + body_bits_q;
         record_last <= last_q;
     end
 
