@@ -196,7 +196,7 @@ Trigger
 -------
 
 Comparators
-  There are ``NUM_COMPARATORS`` comparators (8 in this build). Comparator i looks at a 64-bit
+  There are ``NUM_COMPARATORS`` comparators (12 in this build). Comparator i looks at a 64-bit
   window of the bundle, bits [16w+63:16w] for ``WINDOW`` w from 0 to 6, and hits when it is
   enabled and ``((window ^ VALUE) & MASK) == 0``. A mask bit of 1 compares that bit.
   ``WINDOW`` = 7 never hits.
@@ -323,10 +323,13 @@ Timestamp
   longer than 4,096 cycles.
 
 Delta
-  A record without a timestamp carries the difference d between its bundle's time and the
-  previous record's. The delta field is absent when d = 1, 8 bits for d < 256, 16 bits for d
-  < 65,536 and 32 bits otherwise. Because a timestamp falls every 4,096 cycles, the 32-bit
-  form does not occur in a capture. A record with a timestamp has no delta field.
+  Every record but the first after arming carries the difference d between its bundle's
+  time and the previous record's, with or without a timestamp. The delta field is absent
+  when d = 1, 8 bits for d < 256, 16 bits for d < 65,536 and 32 bits otherwise. Because a
+  record is forced every 4,096 cycles, d never exceeds 4,096 and the 32-bit form does not
+  occur in a capture. The first record after arming has no delta field. A timestamped record
+  keeps its delta so that a quiet run just before it still has a known length, and a
+  decoder can work back to absolute time from any timestamp.
 
 .. list-table:: Record fields, from bit 0 up
    :header-rows: 1
@@ -381,8 +384,8 @@ Delta
      - ``KIND``
      - 1 for a record. A header byte of 0 is padding to the end of the word.
 
-Because a record with a timestamp has no delta, a record is at most 8 + 48 + 32 + 16 + 96 +
-16 = 216 bits long, within the 248 bits that the packer is built for. When capture stops, the
+A record is at most 8 + 16 + 48 + 32 + 16 + 96 + 16 = 232 bits long in a capture, within the
+248 bits that the packer is built for. When capture stops, the
 partial word is filled with 0 and written, so a decoder that reads a zero header skips to the
 next word.
 
