@@ -1,0 +1,125 @@
+# keighley-trc floorplan
+
+source flow/settings.tcl
+source flow/common.tcl
+set stage_dir build/floorplan
+file mkdir $stage_dir
+set_thread_count 4
+
+# Read the netlist and constraints
+read_views
+read_verilog build/synth/$design_name.v
+link_design $design_name
+read_constraints
+source $platform_dir/setRC.tcl
+
+# Take the row height and site width from the tap cell
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set row_height [expr {[[$db findMaster $tap_cell] getHeight] / double($dbu)}]
+set site_width [expr {[[$db findMaster $tap_cell] getWidth] / double($dbu)}]
+
+# Measure the cells as placement will see them, each register as its scan twin
+set cell_area 0.0
+set sram_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend sram_cells $inst
+        continue
+    }
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+if {[llength $sram_cells] != 8} {
+    error "floorplan: expected 8 SRAMs, found [llength $sram_cells]"
+}
+set sram [[lindex $sram_cells 0] getMaster]
+set sram_width [expr {[$sram getWidth] / double($dbu)}]
+set sram_height [expr {[$sram getHeight] / double($dbu)}]
+set sram_area [expr {8 * $sram_width * $sram_height}]
+
+# Size the column so that every SRAM top edge lies at the same offset above a routing grid line
+set macro_pitch [expr {round(($sram_height + $macro_channel) / $macro_top_grid) * $macro_top_grid}]
+set channel [expr {$macro_pitch - $sram_height}]
+set core_x0 [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_y0 [expr {ceil($core_margin / $row_height) * $row_height}]
+set first_top [expr {ceil(($core_y0 + $macro_end_margin + $sram_height - $macro_top_offset) / $macro_top_grid) * $macro_top_grid + $macro_top_offset}]
+set column_bottom [expr {$first_top - $sram_height}]
+set column_top [expr {$first_top + 7 * $macro_pitch}]
+set core_rows [expr {int(ceil(($column_top + $macro_end_margin - $core_y0) / $row_height - 1e-6))}]
+set core_height [expr {$core_rows * $row_height}]
+
+# Derive the core width from the target utilization of cells, taps and macros
+# A tap takes one site in every two tap distances of each row, and there are no rows under the SRAMs.
+set tap_share [expr {$site_width / (2.0 * $tap_distance)}]
+set core_width [expr {($cell_area + (1.0 - $tap_share) * $sram_area) / (($target_utilization - $tap_share) * $core_height)}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+set die_x1 [expr {$core_x1 + $core_x0}]
+set die_y1 [expr {$core_y1 + $core_y0}]
+stage_banner [format "cells %.0f um2 with scan twins, SRAMs %.0f um2" $cell_area $sram_area]
+stage_banner [format "core %.2f x %.2f um, channels %.2f um, die %.2f x %.2f um" $core_width $core_height $channel $die_x1 $die_y1]
+
+# Make the die, rows and tracks
+initialize_floorplan -die_area [list 0 0 $die_x1 $die_y1] -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+source $platform_dir/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place the SRAM column along the east edge, south to north: bank 0 slice 0, bank 1 slice 0, bank 0 slice 1, ...
+set column_x [expr {floor(($core_x1 - $macro_east_strip - $sram_width - $core_x0) / $site_width) * $site_width + $core_x0}]
+foreach inst $sram_cells {
+    set name [$inst getName]
+    if {![regexp {bank[^0-9]*([0-9]+).*slice[^0-9]*([0-9]+)|slice[^0-9]*([0-9]+).*bank[^0-9]*([0-9]+)} $name -> bank slice slice_first bank_second]} {
+        error "floorplan: bank and slice not found in the SRAM name $name"
+    }
+    if {$bank eq ""} {
+        set bank $bank_second
+        set slice $slice_first
+    }
+    set position [expr {2 * $slice + $bank}]
+    if {[info exists placed($position)]} {
+        error "floorplan: $name and $placed($position) are both bank $bank, slice $slice"
+    }
+    set placed($position) $name
+    set y [expr {$column_bottom + $position * $macro_pitch}]
+    place_macro -macro_name $name -location [list $column_x $y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+    stage_banner [format "SRAM bank %d slice %d at (%.2f, %.2f): %s" $bank $slice $column_x $y $name]
+}
+check_macros
+
+# Put taps in every row, the channels and strips around the column included
+tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Place the observation bus in bit order on the west edge, halt and trigger beside it, the rest on the south edge
+set pin_pitch [expr {$observation_span / 160.0}]
+set span_bottom [expr {$die_y1 / 2.0 - $observation_span / 2.0}]
+for {set bit 0} {$bit < 160} {incr bit} {
+    set y [expr {$span_bottom + ($bit + 0.5) * $pin_pitch}]
+    place_pin -pin_name "core_obs\[$bit\]" -layer $pin_layer_west -location [list 0 $y] -force_to_die_boundary
+}
+set y [expr {$span_bottom + $observation_span}]
+foreach port {core_halt core_trig} {
+    set y [expr {$y + $pin_pitch}]
+    place_pin -pin_name $port -layer $pin_layer_west -location [list 0 $y] -force_to_die_boundary
+}
+set south_pins {}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {![string match core_* $name]} { lappend south_pins $name }
+}
+set_io_pin_constraint -pin_names $south_pins -region bottom:*
+place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -corner_avoidance 20
+
+# Build the power grid
+source flow/pdn.tcl
+check_supplies
+
+# Write the floorplan
+write_db $stage_dir/$design_name.odb
+stage_banner "floorplan written to $stage_dir/$design_name.odb"

@@ -1,0 +1,85 @@
+# keighley-trc flow settings
+
+# Design
+set design_name keighley_trc
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_lef $sram_dir/lef/$sram_master.lef
+set slow_corner ss_100C_1v60
+set slow_lib $cell_lib_dir/sky130_fd_sc_hd__$slow_corner.lib
+# The SRAM view is a run-time copy with a reachable slew limit on the address and mask pins.
+set sram_lib build/lib/${sram_master}_TT_1p8V_25C.lib
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+
+# Cells that sky130hd flows keep out of the netlist
+set dont_use_cells {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__a2111oi_0 sky130_fd_sc_hd__a21boi_0 sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__buf_16
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__fa_4
+    sky130_fd_sc_hd__mux4_4 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__o311ai_0 sky130_fd_sc_hd__or2_0
+    sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_*
+}
+
+# Synthesis builds only registers that have a scan twin of the same size
+set synth_dont_use_cells {
+    sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__edf*
+    sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfsbp_* sky130_fd_sc_hd__dfxbp_*
+    sky130_fd_sc_hd__dfrtn_* sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+}
+set scan_twins {
+    sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdfxtp_1
+    sky130_fd_sc_hd__dfxtp_2 sky130_fd_sc_hd__sdfxtp_2
+    sky130_fd_sc_hd__dfxtp_4 sky130_fd_sc_hd__sdfxtp_4
+    sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfrtp_1
+    sky130_fd_sc_hd__dfrtp_2 sky130_fd_sc_hd__sdfrtp_2
+    sky130_fd_sc_hd__dfrtp_4 sky130_fd_sc_hd__sdfrtp_4
+    sky130_fd_sc_hd__dfstp_1 sky130_fd_sc_hd__sdfstp_1
+    sky130_fd_sc_hd__dfstp_2 sky130_fd_sc_hd__sdfstp_2
+    sky130_fd_sc_hd__dfstp_4 sky130_fd_sc_hd__sdfstp_4
+}
+set scan_enable_port scan_en
+
+# Floorplan
+set target_utilization 0.45
+set core_margin 10.0
+set macro_channel 55.0
+set macro_end_margin 55.0
+set macro_east_strip 30.0
+# Columns of these SRAMs routed where each top edge lay 0.8 um above a line of this grid.
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+set macro_halo 2.0
+set tap_distance 14
+set observation_span 800.0
+set pin_layer_west met3
+set pin_layer_south met2
+
+# Power grid
+set rail_width 0.48
+set strap_layer_vertical met4
+set strap_layer_horizontal met5
+set strap_width 1.6
+set strap_pitch_vertical 27.14
+set strap_pitch_horizontal 27.2
+
+# Routing
+set signal_layers met1-met5
+set clock_layers met3-met5
+# The congestion estimate takes off the capacity with which a flat sky130hd block with six SRAMs routed.
+set route_adjustments {met1 0.45 met2 0.35 met3-met5 0.10}
+
+# Placement
+set place_threads 8
+set place_density 0.40
+set place_seed 1
+set repair_margin 10
+set pin_buffer_cell sky130_fd_sc_hd__buf_4
+set pin_buffer_gap 3.0

@@ -1,0 +1,250 @@
+# keighley-trc floorplan and scan check
+
+source flow/settings.tcl
+
+# Report each result as it comes, and count the failures
+set failures 0
+proc pass {text} { puts "check: ok    $text" }
+proc fail {text} { puts "check: FAIL  $text"; incr ::failures }
+proc expect {condition text} { if {[uplevel 1 [list expr $condition]]} { pass $text } else { fail $text } }
+
+# Read the placed design with its views and constraints
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_def $::env(CHECK_DEF)
+read_liberty $slow_lib
+read_liberty $sram_lib
+read_sdc constraints/$design_name.sdc
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} { expr {$value / double($::dbu)} }
+
+# Look back from a net through buffers and inverters, and mark it inverted after an odd count of inverters
+proc source_net {net} {
+    set inverted 0
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[regexp {__(clk)?inv_|__bufinv_} $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![regexp {__(clk)?buf_|__bufbuf_} $master]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    list $net $inverted
+}
+
+# Check the routing layers of the flow
+expect {$signal_layers eq "met1-met5"} "signals route on met1 to met5 ($signal_layers)"
+expect {$clock_layers eq "met3-met5"} "clocks route on met3 to met5 ($clock_layers)"
+
+# Check the utilization of cells, taps and macros over the core
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
+}
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+set target [expr {100.0 * $target_utilization}]
+expect {abs($utilization - $target) <= 2.5} [format "utilization %.1f%% within 2.5 points of %.0f%%" $utilization $target]
+
+# Check the SRAM column on the east side, in R0 and in bank and slice order from south to north
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [list [[$inst getBBox] yMin] $inst] }
+}
+set macros [lmap entry [lsort -integer -index 0 $macros] { lindex $entry 1 }]
+expect {[llength $macros] == 8} "[llength $macros] SRAMs, 8 planned"
+set position 0
+set previous_top ""
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    expect {[$inst getOrient] eq "R0"} "$name in [$inst getOrient]"
+    if {[regexp {bank[^0-9]*([0-9]+).*slice[^0-9]*([0-9]+)} $name -> bank slice]} {
+        expect {2 * $slice + $bank == $position} "$name is SRAM $position from the south"
+    } else {
+        fail "$name names no bank and slice"
+    }
+    expect {[$box xMin] == [[[lindex $macros 0] getBBox] xMin]} "$name in the column"
+    set strip [um [expr {[$core xMax] - [$box xMax]}]]
+    expect {abs($strip - $macro_east_strip) <= 1.0} [format "%s has a %.2f um strip to its east" $name $strip]
+    set offset [expr {fmod([um [$box yMax]], $macro_top_grid)}]
+    expect {abs($offset - $macro_top_offset) < 0.01} [format "%s top edge %.2f um above a %.1f um grid line" $name $offset $macro_top_grid]
+    if {$previous_top eq ""} {
+        set margin [um [expr {[$box yMin] - [$core yMin]}]]
+        expect {$margin >= 50} [format "margin below the column %.2f um" $margin]
+    } else {
+        set channel [um [expr {[$box yMin] - $previous_top}]]
+        expect {$channel >= 50 && $channel <= 60} [format "channel below %s %.2f um" $name $channel]
+    }
+    set previous_top [$box yMax]
+    incr position
+}
+set margin [um [expr {[$core yMax] - $previous_top}]]
+expect {$margin >= 50} [format "margin above the column %.2f um" $margin]
+
+# Check the halo around the SRAMs
+set halo [expr {round($macro_halo * $dbu)}]
+set intruders {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            lappend intruders [$inst getName]
+        }
+    }
+}
+expect {[llength $intruders] == 0} "[llength $intruders] cells inside the $macro_halo um halo of an SRAM [lrange $intruders 0 2]"
+
+# Check for a driver within 50 um of each SRAM address and mask pin, and loads within 100 um of the read data pins
+set far {}
+set tied 0
+foreach macro $macros {
+    foreach iterm [$macro getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {![regexp {^(addr0|addr1|wmask0|dout1)\[} $pin -> bus]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set reach [expr {$bus eq "dout1" ? 100 : 50}]
+        lassign [$iterm getAvgXY] -> px py
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst eq $macro || ($bus ne "dout1" && ![$other isOutputSignal])} continue
+            if {[[$inst getMaster] getName] eq $tie_cell} { incr tied; continue }
+            lassign [$other getAvgXY] -> x y
+            if {abs($x - $px) + abs($y - $py) > $reach * $dbu} { lappend far "[$macro getName]/$pin" }
+        }
+    }
+}
+expect {[llength $far] == 0} "[llength $far] SRAM pins without a cell in reach, $tied pins tied [lrange $far 0 2]"
+
+# Check the pin sides and order
+proc pin_box {name} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm eq "NULL"} { return {} }
+    set pins [$bterm getBPins]
+    if {![llength $pins]} { return {} }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+set half_span [expr {$observation_span / 2.0 * $dbu}]
+set previous_y ""
+set misplaced {}
+for {set bit 0} {$bit < 160} {incr bit} {
+    lassign [pin_box "core_obs\[$bit\]"] layer x0 y0 x1 y1
+    if {$layer ne $pin_layer_west || $x0 != [$die xMin] || $y0 < $middle - $half_span || $y1 > $middle + $half_span ||
+        ($previous_y ne "" && $y0 <= $previous_y)} {
+        lappend misplaced "core_obs\[$bit\]"
+    }
+    set previous_y $y0
+}
+expect {[llength $misplaced] == 0} "core_obs in bit order on $pin_layer_west in the middle $observation_span um of the west edge [lrange $misplaced 0 2]"
+set far {}
+for {set bit 0} {$bit < 160} {incr bit} {
+    lassign [pin_box "core_obs\[$bit\]"] layer x0 y0 x1 y1
+    set net [[$block findBTerm "core_obs\[$bit\]"] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *buf_* [[$inst getMaster] getName]]} {
+            foreach buffered [[[$inst findITerm X] getNet] getITerms] {
+                if {![$buffered isOutputSignal]} { lappend loads [$buffered getInst] }
+            }
+        } else {
+            lappend loads $inst
+        }
+    }
+    foreach flop $loads {
+        lassign [$flop getLocation] x y
+        if {abs($x - $x1) + abs($y - $y0) > 50 * $dbu} { lappend far [$flop getName] }
+    }
+}
+expect {[llength $far] == 0} "[llength $far] capture flops over 50 um from their pins [lrange $far 0 2]"
+set span_top [expr {$middle + $half_span}]
+foreach port {core_halt core_trig} {
+    lassign [pin_box $port] layer x0 y0 x1 y1
+    expect {$layer eq $pin_layer_west && $x0 == [$die xMin] && abs($y0 - $span_top) < 4 * $observation_span / 160.0 * $dbu} \
+        "$port beside the observation bus"
+    set source [lindex [source_net [[$block findBTerm $port] getNet]] 0]
+    set flop ""
+    foreach iterm [$source getITerms] {
+        if {[$iterm isOutputSignal]} { set flop [$iterm getInst] }
+    }
+    if {$flop ne ""} { lassign [$flop getLocation] x y }
+    expect {$flop ne "" && abs($x - $x1) + abs($y - $y0) <= 50 * $dbu} "$port driven by a flop within 50 um of its pin"
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[string match core_* $name]} continue
+    lassign [pin_box $name] layer x0 y0 x1 y1
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[[$box getTechLayer] getName] ne $strap_layer_horizontal ||
+                    ([$box xMin] != [$die xMin] && [$box xMax] != [$die xMax])} { lappend misplaced $name }
+            }
+        }
+    } elseif {$layer ne $pin_layer_south || $y0 != [$die yMin]} {
+        lappend misplaced $name
+    }
+}
+expect {[llength $misplaced] == 0} "other signal pins on the south edge, supply pins at the $strap_layer_horizontal strap ends [lsort -unique $misplaced]"
+
+# Check that every register is a scan flop on scan_en, and that stitched chains run from scan_in to scan_out on one clock
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $scan_twins $master]} { lappend plain [$inst getName] }
+    if {$master in [dict values $scan_twins]} { lappend scan_flops $inst }
+}
+expect {[llength $plain] == 0} "[llength $plain] registers left without scan [lrange $plain 0 2]"
+set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+set off_enable 0
+set stitched {}
+foreach flop $scan_flops {
+    if {[source_net [[$flop findITerm SCE] getNet]] ne [list $scan_enable 0]} { incr off_enable }
+    set shift_in [source_net [[$flop findITerm SCD] getNet]]
+    if {$shift_in ne [list [[$flop findITerm Q] getNet] 0]} { dict set stitched $shift_in $flop }
+}
+expect {$off_enable == 0} "[llength $scan_flops] scan flops, $off_enable with SCE off scan_en"
+if {![dict size $stitched]} {
+    pass "scan chains not stitched yet: every SCD holds its own Q"
+} else {
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set net [list [[$block findBTerm "scan_in\[$chain\]"] getNet] 0]
+        set length 0
+        set clocks {}
+        while {[dict exists $stitched $net]} {
+            set flop [dict get $stitched $net]
+            set clocks [lsort -unique [concat $clocks [lmap clock [get_property [get_pins [$flop getName]/CLK] clocks] { get_name $clock }]]]
+            set net [list [[$flop findITerm Q] getNet] 0]
+            incr length
+            if {$length > 500} break
+        }
+        set out [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        expect {$length > 0 && $length <= 500 && [source_net $out] eq $net && [llength $clocks] == 1} \
+            "chain $chain: $length flops from scan_in to scan_out on [llength $clocks] clock"
+    }
+}
+
+if {$failures} {
+    puts "check: $failures failures in $::env(CHECK_DEF)"
+    exit 1
+}
+puts "check: $::env(CHECK_DEF) holds to the floorplan and scan targets"
