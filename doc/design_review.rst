@@ -69,10 +69,12 @@ reading of the plan.
        sky130hd cell meets at the slow corner (a ``buf_16`` gives 0.046 ns into the bare
        pin). Repair stalls on them and sign-off fails on all of them.
      - Serious
-     - The flow reads a run-time Liberty copy in which those pins have a reachable 0.1 ns
+     - The flow reads a run-time Liberty copy in which those pins have a reachable 0.15 ns
        limit, met by a buffer within about 50 um of each pin, and the pins are listed as
        macro pins with that reason.
-     - Sign-off electrical checks with the macro pins held to the 0.1 ns limit
+     - Sign-off electrical check with the pins listed as macro pins (held to the SDC's
+       1.5 ns, since OpenSTA sets no limit on a single pin), and the flow's repair against
+       0.15 ns
    * - R7
      - An asynchronous clear in one domain reached logic clocked by the other inside its
        setup window. ``rst_cfg_n`` falling 0.1 to 0.2 ns before a ``clk_core`` edge could

@@ -149,8 +149,9 @@ form is the sum of all fields:
      - 248
 
 The record bus between encoder and packer is 248 bits wide. The bound is loose, because a
-record with a timestamp has no delta and a delta never needs 32 bits inside a capture, but
-the argument below holds for any record of 248 bits or less.
+delta never needs more than 16 bits inside a capture (a record is forced every 4,096
+cycles), so the longest record in a capture is 232 bits. The argument below holds for any
+record of 248 bits or less.
 
 Let p (0 to 127) be the fill position of the partial word. A record of length L ends at bit
 p + L of the stream window that starts with the partial word. Since p + L is at most
@@ -229,9 +230,11 @@ takes.
 The address and mask pins (``addr0``, ``addr1``, ``wmask0``) carry a 0.04 ns maximum
 transition that no sky130hd cell meets at the slow corner. A ``buf_16`` gives about
 0.046 ns into the bare pin. The flow therefore reads a run-time copy of the macro Liberty
-in which the limit on those pins is 0.1 ns. Each pin is driven by a buffer placed within
-about 50 um of it, which gives about 0.06 ns at the slow corner (estimate). Sign-off lists
-the pins as macro pins with this reason and holds them to the 0.1 ns limit.
+in which the limit on those pins is 0.15 ns, so that repair places a buffer within about
+50 um of each pin (about 0.06 ns at the slow corner, an estimate). OpenSTA takes no
+maximum transition on a single pin, so the SDC cannot carry that limit. Sign-off lists the
+pins as macro pins with this reason and holds them to the SDC's limit of 1.5 ns, and the
+tighter 0.15 ns is kept by the flow alone.
 
 The read data (``dout1``) change after the falling edge of ``clk1``, 0.38 to 0.53 ns after
 it in the typical view. They are registered at the next rising edge, so readback is a
@@ -290,6 +293,11 @@ parameter, and it is set after the first synthesis to the value that comes neare
 this estimate. If the first synthesis also falls short at 12, the planned size is corrected
 in this plan, and no logic is added to reach it. Throughput does not depend on the
 comparator count.
+
+The first synthesis gave 18,768 cells at 8 comparators and 22,801 at 12 (520 cells per
+comparator; runs/, record 01). ``NUM_COMPARATORS`` is therefore 12, and the planned size is
+corrected to about 23,000 cells after synthesis. The area rests on the comparators (5,193
+cells), the packer (4,338), the encoder (2,811) and the register banks (2,782).
 
 The specification's ``cells`` setting is 68,000, twice the planned size, because synthesis
 settings alone move the count by half. Sign-off allows the synthesized netlist 1.5 times
