@@ -1,0 +1,40 @@
+keighley-trc runs
+=================
+
+Each run that decided something has a record in this folder. Figures are at the slow corner
+ss_100C_1v60 with the derates and uncertainty of the constraints, unless the record says
+otherwise. Before the clock tree, clocks are ideal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - `01 <01-first-synthesis.rst>`_
+     - 0c7fbaf
+     - synthesis
+     - not judged
+     - not judged
+     - not judged
+     -
+     -
+     - 22,801
+     -
+   * - `02 <02-first-placement.rst>`_
+     - fbdc672
+     - detailed placement
+     - +2.48
+     - 0.00
+     - not judged
+     - 613 tracks (estimate)
+     - not run
+     - 27,667 placed
+     - core 1,511.1 x 3,813.4 um, 45.5%
