@@ -90,7 +90,16 @@ module trc_buffer (
     end
 
     // Macro m holds bank m[0], slice m[2:1]
-    wire [7:0] read_select = {7'd0, read_issue} << {read_slice, read_bank};
+    // Each select is decoded with the issue as an AND term, so that an address register that is
+    // still unknown after reset gives no unknown select while nothing is issued.
+    wire [7:0] read_select;
+
+    genvar macro;
+    generate
+        for (macro = 0; macro < 8; macro = macro + 1) begin : g_read_select
+            assign read_select[macro] = read_issue & ({read_slice, read_bank} == macro);
+        end
+    endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -157,8 +166,18 @@ module trc_buffer (
     reg [703:0] boundary_fields;
 
     wire [5:0]  start_group = record_start_word[9:4];
-    wire [63:0] clear_mask = {63'd0, group_clear} << group_clear_index;
-    wire [63:0] start_mask = {63'd0, record_start} << start_group;
+    wire [63:0] clear_mask;
+    wire [63:0] start_mask;
+
+    // Decode the group masks with the strobe as an AND term, so that an unknown index gives no
+    // unknown mask while its strobe is low
+    genvar entry;
+    generate
+        for (entry = 0; entry < 64; entry = entry + 1) begin : g_group_mask
+            assign clear_mask[entry] = group_clear & (group_clear_index == entry);
+            assign start_mask[entry] = record_start & (start_group == entry);
+        end
+    endgenerate
     wire [63:0] set_mask = start_mask & (~boundary_valid | clear_mask);
 
     // A record that starts in the first word of a group both clears and sets its entry
