@@ -34,3 +34,16 @@ threads: 4
 report_json: 'report.json'
 endef
 export EQCHECK_JOB
+
+# Simulation in four states, where every register and SRAM word starts at X, with the kit's cell and
+# SRAM models read as libraries in their functional form
+SIMULATE = $(POPPY) sim --threads 4 --build-threads 4 --timescale 1ns/1ps -DFUNCTIONAL \
+	$(addprefix -v ,$(CELL_MODELS) $(SRAM_MODEL))
+
+# Reset bench on the RTL, one run a case: $(call XCHECK,CASE)
+XCHECK = $(SIMULATE) -DUNIT_DELAY= $(RTL_FILES) tb/reset_xcheck_tb.sv --top reset_xcheck_tb --seed 1 \
+	+reset_case=$(1)
+
+# Shift bench on a netlist, the flops' outputs delayed by 1 ns: $(call SCAN_SHIFT,NETLIST)
+SCAN_SHIFT = $(SIMULATE) -DUNIT_DELAY=\#1 -nospecify $(1) build/scan_shift/scan_shift_tb.sv \
+	--top scan_shift_tb --seed 1
