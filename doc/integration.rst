@@ -144,7 +144,11 @@ Each reset must stay low for at least its minimum length:
    * - ``rst_cfg_n``
      - 4 ``clk_cfg`` cycles
 
-Either reset may be asserted alone, and both may overlap in any order. During a reset of the
+At power-up, hold both resets low together, each for at least its minimum length, before
+you release either. Until the ``clk_core`` domain has been reset once, its event registers
+hold random values, which the ``clk_cfg`` domain would take as a trigger or an interrupt
+cause. After that, either reset may be asserted alone, and both may overlap in any order.
+During a reset of the
 ``clk_cfg`` domain alone the AXI slave accepts nothing and a transaction in progress is lost,
 so reset the AXI master with it. After a reset of the ``clk_core`` domain alone, capture stays
 off until software sets ``CTRL.ENABLE`` again. A reset shorter than its minimum, a glitch

@@ -53,7 +53,11 @@ open while their domain is in reset, so every register sees the clear.
        domain and the last event into the ``clk_cfg`` domain ends.
 
 Both resets may act at once, in either order and with any overlap. A reset shorter than its
-minimum has no defined effect.
+minimum has no defined effect. After power-up both resets must be low together, each for at
+least its minimum length, before either is released, because until the core domain has been
+reset its event registers hold random values that the configuration domain would take as
+events (a false ``xtrig_out`` pulse or interrupt bit). After that first reset, either domain
+may be reset alone.
 
 Reset of the core domain alone
   While ``rst_core_n`` acts, ``core_obs`` is ignored, ``core_halt`` and ``core_trig`` are 0,
