@@ -147,18 +147,26 @@ module trc_regs #(
         end
     endgenerate
 
-    // Load the narrow settings through their enables
+    // Load the narrow settings through their enables. Each field is written at a constant
+    // index, because a variable part-select on the left becomes a shift by a negative amount
+    // after synthesis, and simulators disagree on such a shift.
+    integer field;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             cfg_counter_event <= 20'd0;
             cfg_compare_enable <= {NUM_COMPARATORS{1'b0}};
             cfg_compare_window <= {3*NUM_COMPARATORS{1'b0}};
         end else if (write_ok) begin
-            if (is_counter_event)
-                cfg_counter_event[5*counter_index +: 5] <= reg_write_data[4:0];
-            if (is_compare_ctrl) begin
-                cfg_compare_enable[compare_index] <= reg_write_data[0];
-                cfg_compare_window[3*compare_index +: 3] <= reg_write_data[6:4];
+            for (field = 0; field < 4; field = field + 1) begin
+                if (is_counter_event && counter_index == field[1:0])
+                    cfg_counter_event[5*field +: 5] <= reg_write_data[4:0];
+            end
+            for (field = 0; field < NUM_COMPARATORS; field = field + 1) begin
+                if (is_compare_ctrl && compare_index == field[3:0]) begin
+                    cfg_compare_enable[field] <= reg_write_data[0];
+                    cfg_compare_window[3*field +: 3] <= reg_write_data[6:4];
+                end
             end
         end
     end
@@ -197,23 +205,31 @@ module trc_regs #(
         end
     end
 
-    // Register the cross-trigger pins
-    reg xtrig_first_q;
+    // Register the cross-trigger pins. The input flop takes the pin with no clear in front of
+    // it, and the clear is applied behind it, because a simulator that misses the testbench's
+    // writes to a pin evaluates any logic in front of its flop a cycle late.
+    reg xtrig_pin_q;
+    reg running_q;
     reg xtrig_second_q;
 
     always @(posedge clk) begin
+        xtrig_pin_q <= xtrig_in;
+        running_q <= rst_n;
+    end
+
+    wire xtrig_first = xtrig_pin_q & running_q;
+
+    always @(posedge clk) begin
         if (!rst_n) begin
-            xtrig_first_q <= 1'b0;
             xtrig_second_q <= 1'b0;
             xtrig_out <= 1'b0;
         end else begin
-            xtrig_first_q <= xtrig_in;
-            xtrig_second_q <= xtrig_first_q;
+            xtrig_second_q <= xtrig_first;
             xtrig_out <= ev_trig;
         end
     end
 
-    assign xtrig_pulse = xtrig_first_q & ~xtrig_second_q;
+    assign xtrig_pulse = xtrig_first & ~xtrig_second_q;
 
     // Run the buffer read handshake, abandoned while the core is in reset
     wire buffer_read = reg_read & is_buffer;
