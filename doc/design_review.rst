@@ -5,8 +5,9 @@ Before design work the plan was checked against the requirements by working conc
 through it: budgets across the clocks and corners, pins against the floorplan, power, and the
 design's own hazards. Each row below is a fault shown by a failing case, and the fix is now
 part of the plan (*keighley-trc plan*) or of the interface specification (*keighley-trc
-interface*). Rows R1 to R12 come from the review of the plan, and rows S1 to S4 from a second
-reading of the plan.
+interface*). Rows R1 to R12 come from the review of the plan, rows S1 to S4 from a second
+reading of the plan, and rows T1 and T2 from changes to the specification that later runs
+called for, which were reviewed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -161,3 +162,22 @@ reading of the plan.
      - A core reset clears ``CTRL.ENABLE`` in the ``clk_cfg`` domain through a timed path,
        and the sequencer stays disabled until software writes ``ENABLE`` again.
      - Testbench core reset run
+   * - T1
+     - A timestamped record carried no delta. When the bundles just before a stop form a
+       quiet run, its record stands for a run of unknown length, so a wrapped buffer cannot
+       be tied to absolute time, which R3 set out to allow.
+     - Serious
+     - Every record but the first after arming carries its delta, with or without a
+       timestamp. The longest record in a capture is then 232 bits, within the 248-bit bus.
+     - Testbench ring-stop run, which ends with a 300-cycle quiet run and fails on the
+       encoder without the fix
+   * - T2
+     - With ``rst_cfg_n`` released before ``rst_core_n`` is first asserted after power-up,
+       the ``clk_cfg`` domain samples the core domain's unreset event registers, giving a
+       false ``xtrig_out`` pulse and interrupt bits (seen as unknown values in a four-state
+       simulation).
+     - Minor
+     - The specification and the integration notes require both resets low together at
+       power-up. After that, either domain may be reset alone.
+     - Four-state reset check (``make xcheck``), whose three cases start with both resets
+       overlapping
