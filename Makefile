@@ -11,14 +11,24 @@ SLOW_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss
 SRAM_SOURCE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_LIB := build/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 SRAM_PIN_SLEW := 0.15
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC) $(SRAM_LIB)
+SRAM_LEF_SOURCE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_LEF := build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+SRAM_GATE_AREA := 0.06
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC) $(SRAM_LIB) $(SRAM_LEF) $(PNR_OPTIONS)
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+LAYER_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
 OPENROAD := openroad -no_init -threads 4 -exit
+STAGE_CPUS ?= 0-7
+PINNED := taskset -c $(STAGE_CPUS)
 
 export NUM_COMPARATORS
 
 .DELETE_ON_ERROR:
-.PHONY: test ci synth floorplan scan place check-floorplan check-floorplan-broken eqcheck early ci-flow clean-flow FORCE
+.PHONY: test ci signoff record synth floorplan scan place stitch cts grt route gds views clock-report check-floorplan check-floorplan-broken eqcheck early ci-flow clean-flow FORCE
 
 # Hash a stage's inputs into its stamp
 # The stamp is rewritten only when the hash changes, so a stage runs again only when the content of its
@@ -32,21 +42,25 @@ endef
 # Time a stage and keep its log
 define run_stage
 	@echo "$(1): started"
-	@start=$$(date +%s); set -o pipefail; $(2) 2>&1 | tee $(@D)/$(1).log; \
+	@start=$$(date +%s); set -o pipefail; $(2) 2>&1 | tee $(@D)/$(1).log; status=$$?; \
+	if [ $$status -ne 0 ]; then echo "$(1): failed with exit $$status"; exit $$status; fi; \
 	echo "$(1): done in $$(( $$(date +%s) - start )) s" | tee -a $(@D)/$(1).log
 endef
 
-# Copy the SRAM view with a reachable pin slew limit
-build/lib/stamp: $(SRAM_SOURCE) flow/sram_liberty.py FORCE
-	$(call stamp,$(SRAM_PIN_SLEW))
+# Copy the SRAM view with a reachable pin slew limit, and its LEF with a gate area on the inputs
+build/lib/stamp: $(SRAM_SOURCE) $(SRAM_LEF_SOURCE) flow/sram_liberty.py flow/sram_lef.py FORCE
+	$(call stamp,$(SRAM_PIN_SLEW) $(SRAM_GATE_AREA))
 
 $(SRAM_LIB): build/lib/stamp
 	python3 flow/sram_liberty.py $(SRAM_SOURCE) $@ $(SRAM_PIN_SLEW)
 
+$(SRAM_LEF): build/lib/stamp
+	python3 flow/sram_lef.py $(SRAM_LEF_SOURCE) $@ $(SRAM_GATE_AREA)
+
 # Synthesize and count the cells by module
 synth: build/synth/$(DESIGN).v
 
-build/synth/stamp: $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC) $(SRAM_LIB) FORCE
+build/synth/stamp: $(RTL_FILES) tools/synth.tcl flow/settings.tcl $(SDC) $(SRAM_LIB) $(SRAM_LEF) FORCE
 	$(call stamp,$(NUM_COMPARATORS))
 
 build/synth/$(DESIGN).v: build/synth/stamp
@@ -84,11 +98,85 @@ build/place/$(DESIGN).def: build/place/stamp
 build/place/$(DESIGN).png: build/place/$(DESIGN).def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
+# Stitch the scan chains by place
+stitch: build/stitch/$(DESIGN).def
+
+build/stitch/stamp: build/place/$(DESIGN).def flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+build/stitch/$(DESIGN).def: build/stitch/stamp
+	$(call run_stage,stitch,$(PINNED) $(PNR) flow/scan_stitch.tcl)
+
+# Build the clock trees and repair setup and hold at both corners
+cts: build/cts/$(DESIGN).def
+
+build/cts/stamp: build/stitch/$(DESIGN).def flow/cts.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+build/cts/$(DESIGN).def: build/cts/stamp
+	$(call run_stage,cts,$(PINNED) $(PNR) flow/cts.tcl)
+
+# Route globally, repair timing and antennas on the global routes
+grt: build/grt/$(DESIGN).def
+
+build/grt/stamp: build/cts/$(DESIGN).def flow/global_route.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+build/grt/$(DESIGN).def: build/grt/stamp
+	$(call run_stage,grt,$(PINNED) $(PNR) flow/global_route.tcl)
+
+# Route in detail and fill the rows
+route: build/route/$(DESIGN).def
+
+build/route/stamp: build/grt/$(DESIGN).def flow/route.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+build/route/$(DESIGN).def: build/route/stamp
+	$(call run_stage,route,$(PINNED) $(PNR) flow/route.tcl)
+
+build/route/$(DESIGN).v: build/route/$(DESIGN).def
+
+# Merge the routed DEF with the layouts of the cells and SRAMs
+gds: build/gds/$(DESIGN).gds
+
+build/gds/stamp: build/route/$(DESIGN).def flow/gds_merge.py $(SRAM_LEF) FORCE
+	$(call stamp,$(GDS_CELLS))
+
+build/gds/$(DESIGN).gds: build/gds/stamp
+	$(call run_stage,gds,$(PYTHON_EXE) flow/gds_merge.py build/route/$(DESIGN).def $@ --map $(LAYER_MAP) \
+		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --cells ,$(GDS_CELLS)))
+
+# Write the abstract, netlist, constraints, parasitics and a timing model of each corner
+VIEW_CORNERS := slow typical fast
+views: build/views/$(DESIGN).lef
+
+build/views/stamp: build/route/$(DESIGN).def flow/views.tcl flow/timing_model.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+build/views/$(DESIGN).lef: build/views/stamp
+	$(call run_stage,views,$(PINNED) $(PNR) flow/views.tcl)
+	@for corner in $(VIEW_CORNERS); do \
+		VIEW_CORNER=$$corner $(PNR) flow/timing_model.tcl > build/views/timing_model_$$corner.log 2>&1 || \
+			{ tail -20 build/views/timing_model_$$corner.log; exit 1; }; \
+		grep "timing model" build/views/timing_model_$$corner.log; \
+	done
+
+# Report the insertion delay and skew of both trees, and the skew between them, at every corner
+CLOCK_GAP_LIMIT ?= 0.1
+
+clock-report: build/views/$(DESIGN).lef scripts/clock_report.tcl
+	@rm -f build/views/reports/clocks.txt
+	@set -o pipefail; for corner in $(VIEW_CORNERS); do \
+		CLOCK_CORNER=$$corner CLOCK_DEF=build/route/$(DESIGN).def CLOCK_SPEF=build/views/$(DESIGN)_$$corner.spef \
+		CLOCK_GAP_LIMIT=$(CLOCK_GAP_LIMIT) CLOCK_REPORT=build/views/reports/clocks.txt \
+		$(OPENROAD) scripts/clock_report.tcl | grep "^clocks:" || exit 1; \
+	done
+
 # Hold the placed design to the floorplan and scan targets, and see the check fail on a broken copy
-check-floorplan: build/place/$(DESIGN).def
+check-floorplan: build/stitch/$(DESIGN).def
 	CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl
 
-check-floorplan-broken: build/place/$(DESIGN).def
+check-floorplan-broken: build/stitch/$(DESIGN).def
 	@mkdir -p build/check
 	python3 scripts/break_floorplan.py $< build/check/broken.def
 	@if CHECK_DEF=build/check/broken.def $(OPENROAD) scripts/check_floorplan.tcl; then \
@@ -124,9 +212,52 @@ TEST_CHECKS := lock,design,bench,coverage,mutants
 test:
 	signoff run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) --out build/signoff/test -j 8
 
+# Simulate the RTL in four states through both resets and hold every control output known
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+XCHECK_CASES := together core_first cfg_first
+
+.PHONY: xcheck scan-shift
+
+xcheck: $(RTL_FILES) tb/reset_xcheck_tb.sv
+	@mkdir -p build/xcheck
+	@failed=0; for case in $(XCHECK_CASES); do \
+		start=$$(date +%s); \
+		if $(call XCHECK,$$case) > build/xcheck/$$case.log 2>&1; then result=passed; else result=failed; failed=1; fi; \
+		grep "xcheck $$case:" build/xcheck/$$case.log || tail -20 build/xcheck/$$case.log; \
+		echo "xcheck: $$case $$result in $$(( $$(date +%s) - start )) s, log in build/xcheck/$$case.log"; \
+	done; exit $$failed
+
+# Trace the stitched chains in the netlist and shift a pattern through every one of them
+SCAN_NETLIST ?= build/route/$(DESIGN).v
+CELL_PORTS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v
+# The reset synchronizers stay off the chains and hold their state through a shift
+SCAN_OFF_CHAIN := u_core_reset.* u_cfg_reset.*
+
+scan-shift: $(SCAN_NETLIST) scripts/scan_chains.py
+	@mkdir -p build/scan_shift
+	python3 scripts/scan_chains.py $(SCAN_NETLIST) --top $(DESIGN) --cells $(CELL_PORTS) --cells $(SRAM_MODEL) \
+		--clock clk_core --clock clk_cfg --hold scan_mode=1 --hold rst_core_n=1 --hold rst_cfg_n=1 \
+		$(foreach pattern,$(SCAN_OFF_CHAIN),--off-chain '$(pattern)') --bench build/scan_shift/scan_shift_tb.sv
+	@start=$$(date +%s); status=0; \
+	$(call SCAN_SHIFT,$(SCAN_NETLIST)) > build/scan_shift/scan_shift.log 2>&1 || status=$$?; \
+	grep "scan_shift:" build/scan_shift/scan_shift.log || tail -20 build/scan_shift/scan_shift.log; \
+	echo "scan-shift: simulation ended with exit $$status in $$(( $$(date +%s) - start )) s, log in build/scan_shift/scan_shift.log"; \
+	exit $$status
+
+# Build the block to GDS and its views from a clean checkout, run the project's own checks, then sign-off
+signoff: gds views check-floorplan check-floorplan-broken clock-report scan-shift xcheck
+	signoff run $(SIGNOFF_CONFIG)
+
+# Sign off and write the main figures to runs/signoff.csv, to be committed
+record: gds views
+	signoff run $(SIGNOFF_CONFIG) --record
+
 # Everything that continuous integration runs
 ci: test ci-flow
 
 # Remove the flow's results
 clean-flow:
-	rm -rf build/lib build/synth build/floorplan build/scan build/place build/check build/eqcheck
+	rm -rf build/lib build/synth build/floorplan build/scan build/place build/stitch build/cts build/grt build/route \
+		build/gds build/views build/check build/eqcheck

@@ -2,6 +2,13 @@
 
 set sdc_file constraints/keighley_trc.sdc
 
+# Take the place-and-route tool's own options from the file that the make include names
+set cts_options {}
+set detailed_route_options {}
+if {[info exists ::env(PNR_OPTIONS)]} {
+    source $::env(PNR_OPTIONS)
+}
+
 # Report a stage's progress
 proc stage_banner {text} {
     puts "flow: $text"
@@ -11,6 +18,61 @@ proc stage_banner {text} {
 proc read_libraries {} {
     read_liberty $::slow_lib
     read_liberty $::sram_lib
+}
+
+# Read the slow and fast corners, each with the SRAM's typical view
+proc read_corner_libraries {} {
+    define_corners slow fast
+    read_liberty -corner slow $::slow_lib
+    read_liberty -corner slow $::sram_lib
+    read_liberty -corner fast $::fast_lib
+    read_liberty -corner fast $::sram_lib
+}
+
+# Estimate wires by the platform's values, scaled down for the fast corner
+# The platform's script is read a second time with its two commands redirected to the fast corner.
+proc set_corner_rc {} {
+    source $::platform_dir/setRC.tcl
+    rename ::set_layer_rc ::plain_set_layer_rc
+    rename ::set_wire_rc ::plain_set_wire_rc
+    proc ::set_layer_rc {args} {
+        foreach key {-capacitance -resistance} {
+            set index [lsearch -exact $args $key]
+            if {$index >= 0} {
+                lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $::fast_rc_scale}]
+            }
+        }
+        ::plain_set_layer_rc {*}$args -corner fast
+    }
+    proc ::set_wire_rc {args} { ::plain_set_wire_rc {*}$args -corner fast }
+    set failed [catch {source $::platform_dir/setRC.tcl} message]
+    rename ::set_layer_rc {}
+    rename ::set_wire_rc {}
+    rename ::plain_set_layer_rc ::set_layer_rc
+    rename ::plain_set_wire_rc ::set_wire_rc
+    if {$failed} {
+        error $message
+    }
+}
+
+# Leave scan_en free, so that the shift paths between flops are timed and get hold repair
+proc free_scan_enable {} {
+    unset_case_analysis [get_ports $::scan_enable_port]
+}
+
+# Report setup and hold at each corner into a summary and the log
+proc report_corners {file {corners {slow fast}}} {
+    set summary [open $file w]
+    foreach corner $corners {
+        set lines [list \
+            [format "%s setup: worst %.3f ns, total %.3f ns" $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]] \
+            [format "%s hold: worst %.3f ns, total %.3f ns" $corner [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]]
+        foreach line $lines {
+            puts $summary $line
+            stage_banner $line
+        }
+    }
+    close $summary
 }
 
 # Read the technology, cell and SRAM views
@@ -108,4 +170,26 @@ proc check_macros {} {
         error "macros: [join $faults {; }]"
     }
     stage_banner "macros: [expr {[llength $boxes] / 5}] placed legally"
+}
+
+# Route globally with the capacity taken off each layer
+proc route_globally {args} {
+    foreach {layers adjustment} $::route_adjustments {
+        set_global_routing_layer_adjustment $layers $adjustment
+    }
+    global_route -verbose {*}$args
+}
+
+# Sum the overflow of a congestion report, which also lists the edges that are just full
+proc congestion_overflow {file} {
+    if {![file exists $file]} {
+        return 0
+    }
+    set stream [open $file]
+    set overflow 0
+    foreach {-> capacity usage} [regexp -all -inline {capacity:([0-9]+) usage:([0-9]+)} [read $stream]] {
+        incr overflow [expr {max(0, $usage - $capacity)}]
+    }
+    close $stream
+    return $overflow
 }

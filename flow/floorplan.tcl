@@ -114,7 +114,7 @@ foreach port [get_ports *] {
     if {![string match core_* $name]} { lappend south_pins $name }
 }
 set_io_pin_constraint -pin_names $south_pins -region bottom:*
-place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -corner_avoidance 20
+place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -corner_avoidance $pin_corner_avoidance
 
 # Build the power grid
 source flow/pdn.tcl

@@ -80,6 +80,27 @@ foreach port $west_ports {
 }
 stage_banner [format "%d flops fixed beside the west pins, the farthest %.1f um away" $fixed $farthest]
 
+# Keep global placement off a strip along the west side of the SRAM column and out of the channels
+# Logic placed there takes the tracks of the wires that run along the column and into the channels, and
+# global routing overflowed at the channel mouths. The blockages are soft, so the pin buffers, the clock
+# gates and legalization may still use the rows.
+set macro_boxes [lsort -integer -index 2 [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    list [$box xMin] [$box xMax] [$box yMin] [$box yMax]
+}]]
+lassign [lindex $macro_boxes 0] column_x0 column_x1 column_y0
+set column_y1 [lindex $macro_boxes end 3]
+set strip [odb::dbBlockage_create $block [expr {$column_x0 - round($column_strip * $dbu)}] $column_y0 $column_x0 $column_y1]
+$strip setSoft
+set channels 0
+foreach lower [lrange $macro_boxes 0 end-1] upper [lrange $macro_boxes 1 end] {
+    set blockage [odb::dbBlockage_create $block $column_x0 [lindex $lower 3] $column_x1 [lindex $upper 2]]
+    $blockage setSoft
+    incr channels
+}
+stage_banner "a strip along the SRAM column and $channels channels kept clear of global placement"
+
 # Buffer the ports
 buffer_ports -inputs -outputs
 

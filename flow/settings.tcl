@@ -10,9 +10,17 @@ set sram_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
 set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
-set sram_lef $sram_dir/lef/$sram_master.lef
+# The SRAM LEF is a run-time copy with a gate area on its input pins, for antenna repair.
+set sram_lef build/lib/$sram_master.lef
 set slow_corner ss_100C_1v60
 set slow_lib $cell_lib_dir/sky130_fd_sc_hd__$slow_corner.lib
+set fast_corner ff_n40C_1v95
+set fast_lib $cell_lib_dir/sky130_fd_sc_hd__$fast_corner.lib
+# The fast corner is estimated with minimum RC, which the kit's extraction rules put about 11% under nominal.
+set fast_rc_scale 0.89
+# Liberty corner and extraction rules of each hand-off corner
+set view_corners {slow {ss_100C_1v60 max} typical {tt_025C_1v80 nom} fast {ff_n40C_1v95 min}}
+set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 # The SRAM view is a run-time copy with a reachable slew limit on the address and mask pins.
 set sram_lib build/lib/${sram_master}_TT_1p8V_25C.lib
 set site unithd
@@ -47,6 +55,15 @@ set scan_twins {
 }
 set scan_enable_port scan_en
 
+# Scan chains
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_chains 16
+set scan_chain_limit 500
+set scan_clocks {clk_core clk_cfg}
+set reset_ports {rst_core_n rst_cfg_n}
+set scan_port_buffer_cell sky130_fd_sc_hd__buf_4
+
 # Floorplan
 set target_utilization 0.45
 set core_margin 10.0
@@ -61,6 +78,8 @@ set tap_distance 14
 set observation_span 800.0
 set pin_layer_west met3
 set pin_layer_south met2
+set south_pin_track 0.46
+set pin_corner_avoidance 20
 
 # Power grid
 set rail_width 0.48
@@ -73,8 +92,18 @@ set strap_pitch_horizontal 27.2
 # Routing
 set signal_layers met1-met5
 set clock_layers met3-met5
-# The congestion estimate takes off the capacity with which a flat sky130hd block with six SRAMs routed.
-set route_adjustments {met1 0.45 met2 0.35 met3-met5 0.10}
+# The congestion estimate keeps only a small reserve on met1 and met2, since detailed routing of this
+# block closes within seconds; with more reserve the overflow left lay in single tracks beside the SRAM column.
+set route_adjustments {met1 0.20 met2 0.05 met3-met5 0.0}
+set route_threads 8
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+# Slew and capacitance came out up to 8% over their limits after routing when repaired with 10% in hand.
+set route_repair_margin 20
+set route_iterations 100
+set route_slack_floor -0.10
+set route_time_limit 3600
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Placement
 set place_threads 8
@@ -83,3 +112,16 @@ set place_seed 1
 set repair_margin 10
 set pin_buffer_cell sky130_fd_sc_hd__buf_4
 set pin_buffer_gap 3.0
+set column_strip 30.0
+
+# Clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew 0.15
+set clock_gate_gap 3.0
+set clock_balance_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set clock_balance_stages 12
+
+# Timing repair after the tree
+set setup_margin 0.0
+set hold_margin 0.05

@@ -1,12 +1,19 @@
 include = "signoff/keighley_trc.limits.toml"
 design = "design.json"
 
+# clk_cfg is clk_core divided by two outside the block and rises with every other clk_core edge, so the
+# two are timed together and paths between them are single-cycle (keighley-trc plan, Clocks and modes).
+related_clocks = [["clk_core", "clk_cfg"]]
+
 [files]
 synth = "build/synth/keighley_trc.v"
-def = "build/place/keighley_trc.def"
+def = "build/route/keighley_trc.def"
+gds = "build/gds/keighley_trc.gds"
 
+# The flow's copy of the kit's LEF with a gate area on every input pin, so that antenna repair protects them
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[mode]]
 name = "func"
@@ -21,6 +28,14 @@ sdc = ["constraints/keighley_trc.sdc"]
 [[timing.macro_pin]]
 name = ["u_buffer.g_bank*.u_sram.u_macro/addr0*", "u_buffer.g_bank*.u_sram.u_macro/addr1*", "u_buffer.g_bank*.u_sram.u_macro/wmask0*"]
 reason = "the Liberty limit of 0.04 ns is below what any sky130hd driver gives at ss_100C_1v60"
+
+# The scan ports have no function in func mode. The SDC keeps their paths timed at 40% of the clk_core
+# period, the share that shift mode gives them, so that the chain ends stay short.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -39,3 +54,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "in shift mode scan_mode passes each reset pin around its synchronizer, and the tester holds it steady"
+
+# keighley-trc interface, section Ports: address bits [1:0] are ignored
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the specification ignores AXI4-Lite address bits [1:0], since every access is a whole word"

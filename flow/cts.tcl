@@ -1,0 +1,189 @@
+# keighley-trc clock trees
+
+source flow/settings.tcl
+source flow/common.tcl
+set stage_dir build/cts
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+set_thread_count $place_threads
+
+# Read the stitched design at both corners
+read_corner_libraries
+read_db build/stitch/$design_name.odb
+read_constraints
+free_scan_enable
+set_corner_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set gate_offset [expr {round(($macro_halo + $clock_gate_gap) * $dbu)}]
+
+# Find the clock gate in front of each SRAM clock pin
+set gate_loads {}
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    foreach pin {clk0 clk1} {
+        set iterm [$macro findITerm $pin]
+        set gate ""
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} { set gate [$other getInst] }
+        }
+        if {$gate eq "" || ![string match *dlclkp* [[$gate getMaster] getName]]} {
+            error "cts: [$macro getName]/$pin has no clock gate in front of it"
+        }
+        dict lappend gate_loads [$gate getName] $iterm
+    }
+}
+
+# Give each SRAM clock pin a gate of its own
+# A write gate serves the four macros of its bank, so it is copied for all but the first.
+set pin_gates {}
+foreach gate_name [dict keys $gate_loads] {
+    set gate [$block findInst $gate_name]
+    set loads [dict get $gate_loads $gate_name]
+    dict set pin_gates [lindex $loads 0] $gate
+    foreach iterm [lrange $loads 1 end] {
+        regexp {g_slice[^0-9]*([0-9]+)} [[$iterm getInst] getName] -> slice
+        set copy [odb::dbInst_create $block [$gate getMaster] "${gate_name}_slice$slice"]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_slice$slice"]
+        [$copy findITerm GCLK] connect $net
+        $iterm disconnect
+        $iterm connect $net
+        $copy setDoNotTouch [$gate isDoNotTouch]
+        dict set pin_gates $iterm $copy
+    }
+}
+global_connect
+
+# Put each gate beside its pin, west of the macro for port 0 and in the channel above it for port 1
+foreach iterm [dict keys $pin_gates] {
+    set gate [dict get $pin_gates $iterm]
+    set macro_box [[$iterm getInst] getBBox]
+    lassign [$iterm getAvgXY] -> x y
+    set width [[$gate getMaster] getWidth]
+    if {[[$iterm getMTerm] getName] eq "clk0"} {
+        set x [expr {[$macro_box xMin] - $gate_offset - $width}]
+    } else {
+        set x [expr {$x - $width / 2}]
+        set y [expr {[$macro_box yMax] + $gate_offset}]
+    }
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
+detailed_placement
+foreach gate [lsort -unique [dict values $pin_gates]] {
+    $gate setPlacementStatus FIRM
+}
+stage_banner "cts: [llength [lsort -unique [dict values $pin_gates]]] clock gates beside the SRAM clock pins"
+
+# Take the SRAM clock pins off their gates while the trees are built
+# The tree builder would put the macros on a tree of their own and clock them apart from the registers;
+# each gate stays a sink of the register tree and drives its pin again afterwards.
+set sram_pins {}
+foreach iterm [dict keys $pin_gates] {
+    lappend sram_pins $iterm [$iterm getNet]
+    $iterm disconnect
+}
+
+# Build both trees
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options
+
+# Hang the SRAM clock pins on their gates again
+foreach {iterm net} $sram_pins {
+    $iterm connect $net
+}
+
+# Put a buffer between a clock port and its tree
+proc insert_balance_buffer {cell clock} {
+    insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $clock]] \
+        -buffer_name ${clock}_balance -net_name ${clock}_balance_net
+}
+
+# Take a balance buffer out again, handing its loads back to the net that feeds it
+proc remove_balance_buffer {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+# Time the tree as built: the port budgets then follow it
+set ::clock_tree_built 1
+read_constraints
+free_scan_enable
+estimate_parasitics -placement
+
+# Delay the earlier tree at its root, a buffer at a time, while that brings the mean arrivals closer
+# Paths between the clocks are single-cycle, so the trees are balanced at the slow corner and the buffers,
+# being clock cells like the trees, keep them balanced at the fast one. Each stage takes the buffer size
+# that comes closest, since one size alone steps too far.
+set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
+stage_banner [format "cts: clk_core arrives %.3f ns after clk_cfg at the slow corner" $gap]
+set balance_buffers {}
+for {set stage 1} {$stage <= $clock_balance_stages} {incr stage} {
+    set early [expr {$gap > 0 ? "clk_cfg" : "clk_core"}]
+    set best_cell ""
+    set best_gap $gap
+    foreach cell $clock_balance_buffers {
+        set buffer [insert_balance_buffer $cell $early]
+        estimate_parasitics -placement
+        set trial_gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
+        remove_balance_buffer [sta::sta_to_db_inst $buffer]
+        if {abs($trial_gap) < abs($best_gap)} {
+            set best_cell $cell
+            set best_gap $trial_gap
+        }
+    }
+    if {$best_cell eq ""} break
+    lappend balance_buffers [insert_balance_buffer $best_cell $early]
+    detailed_placement
+    estimate_parasitics -placement
+    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
+    stage_banner [format "cts: balance buffer %d (%s) on %s, clk_core now %.3f ns after clk_cfg" $stage $best_cell $early $gap]
+}
+estimate_parasitics -placement
+
+# Keep the balance buffers from timing repair
+foreach buffer $balance_buffers {
+    set_dont_touch $buffer
+}
+report_clock_skew > $report_dir/skew_before_repair.rpt
+report_clock_latency > $report_dir/latency_before_repair.rpt
+report_corners $report_dir/before_repair.txt
+
+# Repair setup and hold at both corners, then legalize
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+# Report the trees and the slack
+report_clock_skew > $report_dir/skew.rpt
+report_clock_latency > $report_dir/latency.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout input_pins} -digits 3 > $report_dir/worst_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout input_pins} -digits 3 > $report_dir/worst_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+report_corners $report_dir/summary.txt
+
+# Write the database and the DEF
+write_db $stage_dir/$design_name.odb
+write_def $stage_dir/$design_name.def
+stage_banner "clock trees written to $stage_dir/$design_name.odb and .def"

@@ -1,0 +1,41 @@
+# keighley-trc hand-off views
+
+source flow/settings.tcl
+source flow/common.tcl
+set stage_dir build/views
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+set_thread_count $route_threads
+
+# Read the routed design at every hand-off corner
+define_corners {*}[dict keys $view_corners]
+dict for {corner entry} $view_corners {
+    read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__[lindex $entry 0].lib
+    read_liberty -corner $corner $sram_lib
+}
+read_db build/route/$design_name.odb
+set ::clock_tree_built 1
+read_constraints
+
+# Write the abstract, the netlist and the constraints
+write_abstract_lef -bloat_occupied_layers $stage_dir/$design_name.lef
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $stage_dir/$design_name.v
+write_sdc $stage_dir/$design_name.sdc
+
+# Extract each corner with the kit's rules and write its parasitics
+dict for {corner entry} $view_corners {
+    extract_parasitics -ext_model_file $extraction_rules.[lindex $entry 1].calibre
+    write_spef $stage_dir/${design_name}_$corner.spef
+}
+
+# Report the slack on the extracted parasitics of each corner
+dict for {corner entry} $view_corners {
+    read_spef -corner $corner $stage_dir/${design_name}_$corner.spef
+}
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout input_pins} -digits 3 > $report_dir/worst_setup.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout input_pins} -digits 3 > $report_dir/worst_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
+report_corners $report_dir/summary.txt [dict keys $view_corners]
+stage_banner "views written to $stage_dir"
