@@ -56,8 +56,12 @@ set core_height [expr {$core_rows * $row_height}]
 # Derive the core width from the target utilization of cells, taps and macros
 # A tap takes one site in every two tap distances of each row, and there are no rows under the SRAMs.
 set tap_share [expr {$site_width / (2.0 * $tap_distance)}]
-set core_width [expr {($cell_area + (1.0 - $tap_share) * $sram_area) / (($target_utilization - $tap_share) * $core_height)}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set derived_width [expr {($cell_area + (1.0 - $tap_share) * $sram_area) / (($target_utilization - $tap_share) * $core_height)}]
+set derived_width [expr {ceil($derived_width / $site_width) * $site_width}]
+stage_banner [format "core width %.2f um for %.0f%% utilization" $derived_width [expr {100 * $target_utilization}]]
+
+# Use the core width frozen with the RTL, so that the outline no longer follows the netlist
+set core_width $frozen_core_width
 set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
 set die_x1 [expr {$core_x1 + $core_x0}]

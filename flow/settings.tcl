@@ -66,6 +66,8 @@ set scan_port_buffer_cell sky130_fd_sc_hd__buf_4
 
 # Floorplan
 set target_utilization 0.45
+# Core width set at RTL freeze, where the derived width gave 45.5% after placement (runs/, record 03)
+set frozen_core_width 1509.72
 set core_margin 10.0
 set macro_channel 55.0
 set macro_end_margin 55.0

@@ -38,3 +38,13 @@ otherwise. Before the clock tree, clocks are ideal.
      - not run
      - 27,667 placed
      - core 1,511.1 x 3,813.4 um, 45.5%
+   * - `03 <03-first-signoff.rst>`_
+     - b50f835
+     - sign-off
+     - +1.867
+     - 0.00
+     - +0.325 (ss), +0.103 (ff)
+     - 0
+     - 0
+     - 21,467 synthesized, 27,395 placed
+     - core 1,509.7 x 3,813.4 um, 45.8%
