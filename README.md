@@ -58,6 +58,7 @@ content changes.
 - `doc/units.rst`: the units and the signals between them
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: the review findings and the test or run that covers each
+- `doc/verification.rst`: the testbench runs and the known weaknesses
 - `runs/`: the run table and a record of each run that decided something
 - `tools/README.rst`: tool versions and which tool runs each step
 
