@@ -16,7 +16,10 @@ export PNR_OPTIONS := tools/pnr_options.tcl
 REFERENCE = $(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
 	$(if $(NUM_COMPARATORS),-G NUM_COMPARATORS=$(NUM_COMPARATORS)) --remove-port scan_out
 
-define EQCHECK_JOB
+# Prove a netlist against the reference with a job file
+PROVE = $(EQCHECK) --config
+
+define EQUIVALENCE_JOB
 input_paths:
   - ['in/reference.v', 'in/reference.v.boxes']
   - ['in/placed.v', 'in/reference.v.boxes']
@@ -34,7 +37,7 @@ budget_wall_s: 3600
 threads: 4
 report_json: 'report.json'
 endef
-export EQCHECK_JOB
+export EQUIVALENCE_JOB
 
 # Simulation in four states, where every register and SRAM word starts at X, with the kit's cell and
 # SRAM models read as libraries in their functional form
