@@ -28,7 +28,7 @@ PINNED := taskset -c $(STAGE_CPUS)
 export NUM_COMPARATORS
 
 .DELETE_ON_ERROR:
-.PHONY: test ci signoff record synth floorplan scan place stitch cts grt route gds views clock-report check-floorplan check-floorplan-broken eqcheck early ci-flow clean-flow FORCE
+.PHONY: test ci signoff record synth floorplan scan place stitch cts grt route gds views clock-report check-floorplan check-floorplan-broken equivalence early ci-flow clean-flow FORCE
 
 # Hash a stage's inputs into its stamp
 # The stamp is rewritten only when the hash changes, so a stage runs again only when the content of its
@@ -184,27 +184,27 @@ check-floorplan-broken: build/stitch/$(DESIGN).def
 	else echo "check-floorplan-broken: the check failed on the broken floorplan, as it must"; fi
 
 # Prove the placed netlist equal to the RTL with scan held off
-eqcheck: build/eqcheck/report.json
+equivalence: build/equivalence/report.json
 
-build/eqcheck/stamp: $(RTL_FILES) build/place/$(DESIGN).def build/synth/$(DESIGN).v tools/tools.mk flow/drop_ports.py FORCE
+build/equivalence/stamp: $(RTL_FILES) build/place/$(DESIGN).def build/synth/$(DESIGN).v tools/tools.mk flow/drop_ports.py FORCE
 	$(call stamp,$(NUM_COMPARATORS))
 
-build/eqcheck/report.json: build/eqcheck/stamp
-	@rm -rf build/eqcheck/in && mkdir -p build/eqcheck/in
-	$(REFERENCE) --findings build/eqcheck/in/reference.findings -o build/eqcheck/in/reference.v $(RTL_FILES)
-	python3 flow/drop_ports.py build/place/$(DESIGN).v build/eqcheck/in/placed.v scan_out
-	cp -r build/synth/stages build/eqcheck/in/stages
-	cp $(SLOW_LIB) build/eqcheck/in/cells.lib
-	cp $(SRAM_LIB) build/eqcheck/in/sram.lib
-	echo "$$EQCHECK_JOB" > build/eqcheck/job.yaml
-	$(call run_stage,eqcheck,(cd $$(realpath build/eqcheck) && $(EQCHECK) --config job.yaml))
+build/equivalence/report.json: build/equivalence/stamp
+	@rm -rf build/equivalence/in && mkdir -p build/equivalence/in
+	$(REFERENCE) --findings build/equivalence/in/reference.findings -o build/equivalence/in/reference.v $(RTL_FILES)
+	python3 flow/drop_ports.py build/place/$(DESIGN).v build/equivalence/in/placed.v scan_out
+	cp -r build/synth/stages build/equivalence/in/stages
+	cp $(SLOW_LIB) build/equivalence/in/cells.lib
+	cp $(SRAM_LIB) build/equivalence/in/sram.lib
+	echo "$$EQUIVALENCE_JOB" > build/equivalence/job.yaml
+	$(call run_stage,equivalence,(cd $$(realpath build/equivalence) && $(PROVE) job.yaml))
 
 # Judge the constraints and taps before routing by sign-off
 early: build/place/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) --early $<
 
 # Run synthesis through placement with every check, from a clean checkout
-ci-flow: place check-floorplan check-floorplan-broken eqcheck early
+ci-flow: place check-floorplan check-floorplan-broken equivalence early
 
 # Judge the RTL and testbench by sign-off: lock, design, bench, coverage and mutants
 TEST_CHECKS := lock,design,bench,coverage,mutants
@@ -260,4 +260,4 @@ ci: test ci-flow
 # Remove the flow's results
 clean-flow:
 	rm -rf build/lib build/synth build/floorplan build/scan build/place build/stitch build/cts build/grt build/route \
-		build/gds build/views build/check build/eqcheck
+		build/gds build/views build/check build/equivalence

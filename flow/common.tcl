@@ -1,4 +1,4 @@
-# keighley-trc stage helpers
+# keighley-trc stage procedures
 
 set sdc_file constraints/keighley_trc.sdc
 

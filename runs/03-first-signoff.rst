@@ -81,7 +81,7 @@ up to 360 flops, 6 on ``clk_cfg`` of up to 346), and the four-state reset check 
 The only miss was ``record``, which needs a committed ``runs/signoff.csv``; it is answered
 by run 04.
 
-Not checked: the 12.02 ns revision, and eqcheck on the routed netlist, which ended with no
+Not checked: the 12.02 ns revision, and the equivalence tool on the routed netlist, which ended with no
 answer (exit 2). The sign-off's ``equiv`` and ``rtl`` checks passed on the routed netlist.
 
 .. image:: 03-routed.png
