@@ -48,3 +48,13 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 21,467 synthesized, 27,395 placed
      - core 1,509.7 x 3,813.4 um, 45.8%
+   * - `04 <04-clean-signoff.rst>`_
+     - bdd966e
+     - sign-off from a clean checkout, SIGNOFF PASS
+     - +1.867
+     - 0.00
+     - +0.325 (ss), +0.103 (ff)
+     - 0
+     - 0
+     - 21,467 synthesized, 27,395 placed
+     - die 1,529.96 x 3,835.20 um, 45.8%

@@ -13,12 +13,13 @@ sky130hd block, `keighley_trc`, built for 80 MHz and then 83.2 MHz by timing ECO
 ## Targets and results
 
 Figures name the run in `runs/` that measured them. The RTL is frozen at commit d6bac39
-(`runs/03-first-signoff.rst`), with the outline set for 45% utilization.
+(`runs/03-first-signoff.rst`), with the outline set for 45% utilization: die
+1,529.96 x 3,835.20 um, core 1,509.72 x 3,813.44 um.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at ss_100C_1v60, 12.5 ns, OCV | slack >= 0 | +1.867 ns, TNS 0 (routed, extracted) | 03 |
-| Hold at ss and ff | slack >= 0 | +0.325 ns (ss), +0.103 ns (ff) | 03 |
+| Setup at ss_100C_1v60, 12.5 ns, OCV | slack >= 0 | +1.867 ns, TNS 0 (routed, extracted) | 03, 04 |
+| Hold at ss and ff | slack >= 0 | +0.325 ns (ss), +0.103 ns (ff) | 03, 04 |
 | Setup after ECO, 12.02 ns | slack >= 0 | not run | |
 | ECO instances touched | at most 3% | not run | |
 | Utilization at RTL freeze | 45% | 45.5% placed, 45.8% routed | 02, 03 |
@@ -29,9 +30,9 @@ Figures name the run in `runs/` that measured them. The RTL is frozen at commit 
 | Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | 03, halts run |
 | Size | about 23,000 cells (corrected plan) | 21,467 after synthesis | 03 |
 
-The 80 MHz revision passes every sign-off check but `record`, which the next run answers;
-`signoff/pending` lists what is open. The 83.2 MHz ECO has not been started, so the block is
-**not signed off** at that clock.
+The 80 MHz revision is signed off: `make signoff` from a clean checkout of commit bdd966e
+gave SIGNOFF PASS in both modes, and the project's own checks passed (run 04). The
+83.2 MHz ECO has not been started, so the block is **not signed off** at that clock.
 
 ## Using it
 
