@@ -58,3 +58,13 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 21,467 synthesized, 27,395 placed
      - die 1,529.96 x 3,835.20 um, 45.8%
+   * - `05 <05-eco-timing-probe.rst>`_
+     - bdd966e
+     - slack only, at 12.02 ns, on the database of run 04
+     - +1.387
+     - 0.00
+     - +0.325 (ss), +0.103 (ff)
+     -
+     -
+     -
+     -

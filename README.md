@@ -20,7 +20,7 @@ Figures name the run in `runs/` that measured them. The RTL is frozen at commit 
 |---|---|---|---|
 | Setup at ss_100C_1v60, 12.5 ns, OCV | slack >= 0 | +1.867 ns, TNS 0 (routed, extracted) | 03, 04 |
 | Hold at ss and ff | slack >= 0 | +0.325 ns (ss), +0.103 ns (ff) | 03, 04 |
-| Setup after ECO, 12.02 ns | slack >= 0 | not run | |
+| Setup after ECO, 12.02 ns | slack >= 0 | +1.387 ns on the unchanged 80 MHz database (slack only; no ECO sign-off yet) | 05 |
 | ECO instances touched | at most 3% | not run | |
 | Utilization at RTL freeze | 45% | 45.5% placed, 45.8% routed | 02, 03 |
 | Static IR drop | 3% per rail | 0.068% (1.23 mV) on VPWR, 0.068% on VGND | 03 |
