@@ -176,12 +176,18 @@ clock-report: build/views/$(DESIGN).lef scripts/clock_report.tcl
 check-floorplan: build/stitch/$(DESIGN).def
 	CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl
 
+FLOORPLAN_FAULTS := sram pin
+
 check-floorplan-broken: build/stitch/$(DESIGN).def
 	@mkdir -p build/check
-	python3 scripts/break_floorplan.py $< build/check/broken.def
-	@if CHECK_DEF=build/check/broken.def $(OPENROAD) scripts/check_floorplan.tcl; then \
-		echo "check-floorplan-broken: the check passed a broken floorplan"; exit 1; \
-	else echo "check-floorplan-broken: the check failed on the broken floorplan, as it must"; fi
+	@for fault in $(FLOORPLAN_FAULTS); do \
+		python3 scripts/break_floorplan.py $< build/check/broken_$$fault.def --fault $$fault || exit 1; \
+		if CHECK_DEF=build/check/broken_$$fault.def $(OPENROAD) scripts/check_floorplan.tcl > build/check/broken_$$fault.log 2>&1; then \
+			echo "check-floorplan-broken: the check passed the floorplan broken by '$$fault'"; exit 1; \
+		fi; \
+		grep "check: FAIL" build/check/broken_$$fault.log; \
+		echo "check-floorplan-broken: the check failed on the floorplan broken by '$$fault', as it must"; \
+	done
 
 # Prove the placed netlist equal to the RTL with scan held off
 equivalence: build/equivalence/report.json

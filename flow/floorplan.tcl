@@ -100,7 +100,7 @@ check_macros
 # Put taps in every row, the channels and strips around the column included
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place the observation bus in bit order on the west edge, halt and trigger beside it, the rest on the south edge
+# Place the observation bus in bit order on the west edge, halt and trigger beside it
 set pin_pitch [expr {$observation_span / 160.0}]
 set span_bottom [expr {$die_y1 / 2.0 - $observation_span / 2.0}]
 for {set bit 0} {$bit < 160} {incr bit} {
@@ -112,13 +112,82 @@ foreach port {core_halt core_trig} {
     set y [expr {$y + $pin_pitch}]
     place_pin -pin_name $port -layer $pin_layer_west -location [list 0 $y] -force_to_die_boundary
 }
-set south_pins {}
+
+# List a group's ports by base name, each bus in bit order
+# The scan ports go chain by chain, the input of each chain before its output.
+proc group_ports {bases} {
+    set ports {}
+    foreach base $bases {
+        if {$base eq "scan_chains"} {
+            set chains [llength [get_ports -quiet "$::scan_in_port\[*\]"]]
+            for {set chain 0} {$chain < $chains} {incr chain} {
+                lappend ports "$::scan_in_port\[$chain\]" "$::scan_out_port\[$chain\]"
+            }
+            continue
+        }
+        set bits {}
+        foreach port [get_ports -quiet "$base\[*\]"] {
+            regexp {\[([0-9]+)\]$} [get_full_name $port] -> bit
+            lappend bits $bit
+        }
+        if {[llength $bits]} {
+            foreach bit [lsort -integer $bits] { lappend ports "$base\[$bit\]" }
+        } elseif {[llength [get_ports -quiet $base]]} {
+            lappend ports $base
+        } else {
+            error "floorplan: no port matches $base"
+        }
+    }
+    return $ports
+}
+
+# Spread a group's pins evenly over its span of the south edge, each on a routing track
+set track_offset [expr {$south_pin_track / 2.0}]
+proc place_south_group {ports span} {
+    lassign $span first last
+    set count [llength $ports]
+    set step [expr {$count > 1 ? ($last - $first) / double($count - 1) : 0.0}]
+    set index 0
+    foreach port $ports {
+        set x [expr {$first + $index * $step}]
+        set x [expr {round(($x - $::track_offset) / $::south_pin_track) * $::south_pin_track + $::track_offset}]
+        place_pin -pin_name $port -layer $::pin_layer_south -location [list $x 0] -force_to_die_boundary
+        incr index
+    }
+}
+
+# Place the south groups from west to east
+set placed_ports {}
+foreach {group entry} $south_pin_groups {
+    lassign $entry bases span
+    set ports [group_ports $bases]
+    place_south_group $ports $span
+    set placed_ports [concat $placed_ports $ports]
+    stage_banner "pins: [llength $ports] $group ports on the south edge between $span um"
+}
+
+# Place the clock and reset pins below the observation bus, or in their span of the south edge
+if {$clock_pin_edge eq "west"} {
+    set y [expr {$span_bottom - $clock_pin_gap}]
+    foreach port $clock_pins {
+        place_pin -pin_name $port -layer $pin_layer_west -location [list 0 $y] -force_to_die_boundary
+        set y [expr {$y - $clock_pin_pitch}]
+    }
+} else {
+    place_south_group $clock_pins $clock_pin_south_span
+}
+set placed_ports [concat $placed_ports $clock_pins]
+stage_banner "pins: $clock_pins on the $clock_pin_edge edge"
+
+# Check that every signal port has a place
+set missing {}
 foreach port [get_ports *] {
     set name [get_full_name $port]
-    if {![string match core_* $name]} { lappend south_pins $name }
+    if {![string match core_* $name] && $name ni $placed_ports} { lappend missing $name }
 }
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
-place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -corner_avoidance $pin_corner_avoidance
+if {[llength $missing]} {
+    error "floorplan: ports in no pin group: $missing"
+}
 
 # Build the power grid
 source flow/pdn.tcl

@@ -104,7 +104,7 @@ foreach clock $scan_clocks {
 }
 
 # Order each chain by place: cut the clock's flops into strips by x, run up the west half of a strip and
-# down its east half, so that both ends of the chain lie at the south edge beside its ports
+# down its east half, so that both ends of the chain lie at its southern end, nearest the ports
 set chains {}
 foreach clock $scan_clocks {
     set flops [lsort -integer -index 1 [dict get $domain_flops $clock]]
@@ -119,35 +119,22 @@ foreach clock $scan_clocks {
     }
 }
 
-# Take the place of a south pin that is free, nearest to x
-set pin_pitch [expr {round(2 * $south_pin_track * $dbu)}]
-set pin_offset [expr {round($south_pin_track * $dbu / 2)}]
-set corner_keep [expr {round($pin_corner_avoidance * $dbu)}]
-set taken {}
-foreach bterm [$block getBTerms] {
-    if {[regexp "^($scan_in_port|$scan_out_port)\\\[" [$bterm getName]]} continue
-    foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-            if {[$box yMin] == [$die yMin]} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2}] }
-        }
+# Number the chains from west to east by the mean place of their flops, so that the chain order of the
+# scan ports on the south edge follows the strips
+set chains [lsort -real -index 0 [lmap chain $chains {
+    set sum 0.0
+    foreach flop [lindex $chain 1] { set sum [expr {$sum + [lindex [$flop getLocation] 0]}] }
+    list [expr {$sum / [llength [lindex $chain 1]]}] {*}$chain
+}]]
+set chains [lmap chain $chains { lrange $chain 1 end }]
+
+# Take the middle of a port's pin on the south edge
+proc south_pin_x {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$box yMin] != [$::die yMin]} {
+        error "stitch: [$bterm getName] is not on the south edge"
     }
-}
-proc free_south_place {x} {
-    set x [expr {max([$::die xMin] + $::corner_keep, min([$::die xMax] - $::corner_keep, $x))}]
-    set x [expr {($x - $::pin_offset) / $::pin_pitch * $::pin_pitch + $::pin_offset}]
-    for {set step 0} {$step < 1000} {incr step} {
-        foreach candidate [list [expr {$x + $step * $::pin_pitch}] [expr {$x - $step * $::pin_pitch}]] {
-            set clear 1
-            foreach other $::taken {
-                if {abs($other - $candidate) < $::pin_pitch} { set clear 0; break }
-            }
-            if {$clear} {
-                lappend ::taken $candidate
-                return $candidate
-            }
-        }
-    }
-    error "stitch: no free place on the south edge near [expr {$x / double($::dbu)}] um"
+    expr {([$box xMin] + [$box xMax]) / 2}
 }
 
 # Find the cell that drives a port
@@ -174,15 +161,9 @@ foreach chain $chains {
         error "stitch: chain $index has no port $scan_in_port\[$index\] or $scan_out_port\[$index\]"
     }
 
-    # Place the ports below the first and the last flop
-    lassign [[lindex $flops 0] getLocation] first_x
-    lassign [[lindex $flops end] getLocation] last_x
-    set in_x [free_south_place $first_x]
-    set out_x [free_south_place $last_x]
-    place_pin -pin_name [$in_term getName] -layer $pin_layer_south \
-        -location [list [expr {$in_x / double($dbu)}] 0] -force_to_die_boundary
-    place_pin -pin_name [$out_term getName] -layer $pin_layer_south \
-        -location [list [expr {$out_x / double($dbu)}] 0] -force_to_die_boundary
+    # Take the places of the ports from the floorplan
+    set in_x [south_pin_x $in_term]
+    set out_x [south_pin_x $out_term]
 
     # Link each flop's SCD to the Q of the one before, the first to the input port
     set previous [$in_term getNet]

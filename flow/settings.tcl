@@ -81,7 +81,28 @@ set observation_span 800.0
 set pin_layer_west met3
 set pin_layer_south met2
 set south_pin_track 0.46
-set pin_corner_avoidance 20
+
+# South pin groups from west to east: ports by base name in their order, and the span of the group
+# in um from the die's west edge. Every span lies west of the SRAM column (which starts at 806.6 um).
+# The AXI span is centred on the AXI flops of the run-03 placement (between 470 and 790 um), and the
+# scan ports spread over the strips of the chains, which the stitch numbers from west to east.
+set south_pin_groups {
+    scan  {{scan_en scan_mode scan_chains} {30 400}}
+    event {{xtrig_in xtrig_out irq} {440 460}}
+    axi   {{s_axi_awaddr s_axi_awvalid s_axi_awready
+             s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
+             s_axi_bresp s_axi_bvalid s_axi_bready
+             s_axi_araddr s_axi_arvalid s_axi_arready
+             s_axi_rdata s_axi_rresp s_axi_rvalid s_axi_rready} {470 780}}
+}
+
+# Clock and reset pins, each reset beside its clock: on the west edge just below the observation bus,
+# or on the south edge between the scan and event groups
+set clock_pin_edge west
+set clock_pins {clk_core rst_core_n clk_cfg rst_cfg_n}
+set clock_pin_pitch 5.0
+set clock_pin_gap 5.0
+set clock_pin_south_span {410 430}
 
 # Power grid
 set rail_width 0.48

@@ -57,6 +57,20 @@ set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 set target [expr {100.0 * $target_utilization}]
 expect {abs($utilization - $target) <= 2.5} [format "utilization %.1f%% within 2.5 points of %.0f%%" $utilization $target]
 
+# Report the share of the area left to the cells: cells and taps over the core less the macros and halos
+set macro_used 0.0
+set macro_kept 0.0
+set halo_width [expr {$macro_halo * $dbu}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set macro_used [expr {$macro_used + [$master getWidth] * double([$master getHeight])}]
+    set macro_kept [expr {$macro_kept + ([$master getWidth] + 2 * $halo_width) * ([$master getHeight] + 2 * $halo_width)}]
+}
+set cell_share [expr {100.0 * ($used - $macro_used) / ([$core dx] * double([$core dy]) - $macro_kept)}]
+pass [format "standard cells and taps take %.1f%% of the core less the SRAMs and their halos (%.3f of %.3f mm2)" \
+    $cell_share [expr {($used - $macro_used) / 1e12}] [expr {([$core dx] * double([$core dy]) - $macro_kept) / 1e12}]]
+
 # Check the SRAM column on the east side, in R0 and in bank and slice order from south to north
 set macros {}
 foreach inst [$block getInsts] {
@@ -187,11 +201,75 @@ foreach port {core_halt core_trig} {
     if {$flop ne ""} { lassign [$flop getLocation] x y }
     expect {$flop ne "" && abs($x - $x1) + abs($y - $y0) <= 50 * $dbu} "$port driven by a flop within 50 um of its pin"
 }
+# Check each south group: pins on the south edge and its layer, inside the group's span, in the group's order
+proc pin_middle_x {name} {
+    lassign [pin_box $name] layer x0 y0 x1 y1
+    expr {($x0 + $x1) / 2.0 / $::dbu}
+}
+proc check_south_group {group ports span} {
+    lassign $span first last
+    set misplaced {}
+    set previous ""
+    foreach port $ports {
+        lassign [pin_box $port] layer x0 y0 x1 y1
+        if {$layer eq ""} {
+            lappend misplaced "$port (no pin)"
+            continue
+        }
+        set x [pin_middle_x $port]
+        if {$layer ne $::pin_layer_south || $y0 != [$::die yMin] || $x < $first - 0.5 || $x > $last + 0.5 ||
+            ($previous ne "" && $x <= $previous)} {
+            lappend misplaced [format "%s at %.2f um on %s" $port $x $layer]
+        }
+        set previous $x
+    }
+    expect {[llength $misplaced] == 0} "$group: [llength $ports] pins in order on $::pin_layer_south, south edge, $first to $last um [lrange $misplaced 0 2]"
+}
+set grouped {}
+foreach {group entry} $south_pin_groups {
+    lassign $entry bases span
+    set ports {}
+    foreach base $bases {
+        if {$base eq "scan_chains"} {
+            for {set chain 0} {[$block findBTerm "$scan_in_port\[$chain\]"] ne "NULL"} {incr chain} {
+                lappend ports "$scan_in_port\[$chain\]" "$scan_out_port\[$chain\]"
+            }
+        } elseif {[$block findBTerm $base] ne "NULL"} {
+            lappend ports $base
+        } else {
+            for {set bit 0} {[$block findBTerm "$base\[$bit\]"] ne "NULL"} {incr bit} { lappend ports "$base\[$bit\]" }
+        }
+    }
+    expect {[llength $ports] > 0} "$group: ports found for $bases"
+    check_south_group $group $ports $span
+    set grouped [concat $grouped $ports]
+}
+
+# Check the clock and reset pins, each reset beside its clock
+if {$clock_pin_edge eq "west"} {
+    set bus_bottom [expr {$middle - $half_span}]
+    set previous ""
+    set misplaced {}
+    foreach port $clock_pins {
+        lassign [pin_box $port] layer x0 y0 x1 y1
+        if {$layer ne $pin_layer_west || $x0 != [$die xMin] || $y1 > $bus_bottom ||
+            $y0 < $bus_bottom - (2 * $clock_pin_gap + [llength $clock_pins] * $clock_pin_pitch) * $dbu ||
+            ($previous ne "" && $y0 >= $previous)} {
+            lappend misplaced $port
+        }
+        set previous $y0
+    }
+    expect {[llength $misplaced] == 0} "clocks: $clock_pins in order on $pin_layer_west just below the observation bus $misplaced"
+} else {
+    check_south_group clocks $clock_pins $clock_pin_south_span
+}
+set grouped [concat $grouped $clock_pins]
+
+# Check that every other signal pin is in a group, and that the supply pins are the strap ends
 set misplaced {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     if {[string match core_* $name]} continue
-    lassign [pin_box $name] layer x0 y0 x1 y1
     if {[$bterm getSigType] in {POWER GROUND}} {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
@@ -199,11 +277,11 @@ foreach bterm [$block getBTerms] {
                     ([$box xMin] != [$die xMin] && [$box xMax] != [$die xMax])} { lappend misplaced $name }
             }
         }
-    } elseif {$layer ne $pin_layer_south || $y0 != [$die yMin]} {
+    } elseif {$name ni $grouped} {
         lappend misplaced $name
     }
 }
-expect {[llength $misplaced] == 0} "other signal pins on the south edge, supply pins at the $strap_layer_horizontal strap ends [lsort -unique $misplaced]"
+expect {[llength $misplaced] == 0} "every signal pin in a group, supply pins at the $strap_layer_horizontal strap ends [lsort -unique $misplaced]"
 
 # Check that every register is a scan flop on scan_en, and that stitched chains run from scan_in to scan_out on one clock
 set plain {}
