@@ -193,3 +193,25 @@ proc congestion_overflow {file} {
     close $stream
     return $overflow
 }
+
+# Resize the balance buffers at the clock roots while that brings the mean arrivals of the two trees
+# closer at the slow corner, with the parasitics that are loaded now
+proc resize_balance_buffers {stage} {
+    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
+    stage_banner [format "%s: clk_core arrives %.3f ns after clk_cfg at the slow corner" $stage $gap]
+    foreach buffer [get_cells clk_*_balance*] {
+        set best_cell [get_property $buffer ref_name]
+        unset_dont_touch $buffer
+        foreach cell $::clock_balance_buffers {
+            replace_cell $buffer $cell
+            set trial_gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
+            if {abs($trial_gap) < abs($gap)} {
+                set best_cell $cell
+                set gap $trial_gap
+            }
+        }
+        replace_cell $buffer $best_cell
+        set_dont_touch $buffer
+        stage_banner [format "%s: %s as %s, clk_core now %.3f ns after clk_cfg" $stage [get_full_name $buffer] $best_cell $gap]
+    }
+}

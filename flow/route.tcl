@@ -48,6 +48,12 @@ write_spef $stage_dir/$design_name.spef
 read_spef $stage_dir/$design_name.spef
 report_check_types -max_slew -max_capacitance -violators > $report_dir/electrical_routed.rpt
 global_route -start_incremental
+
+# Balance the trees again on the extracted wires by the sizes of the balance buffers
+# The tree stage balances on wires estimated from the placement, and the routed clock nets moved the
+# trees 0.11 ns apart at the slow corner (runs/, record 06). The root nets keep their extracted
+# parasitics while the buffers are tried, since a size changes them little.
+resize_balance_buffers route
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 detailed_placement
 global_route -end_incremental -allow_congestion

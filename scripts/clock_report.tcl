@@ -14,7 +14,9 @@ set gap_limit $::env(CLOCK_GAP_LIMIT)
 if {![dict exists $view_corners $corner]} {
     error "clocks: unknown corner $corner, not one of [dict keys $view_corners]"
 }
-foreach file [list $def_file $spef_file] {
+# A placed tree without routes is timed on wires estimated from the placement
+set estimated [expr {$spef_file eq "placement"}]
+foreach file [expr {$estimated ? [list $def_file] : [list $def_file $spef_file]}] {
     if {![file exists $file]} { error "clocks: $file is missing" }
 }
 set report [open $::env(CLOCK_REPORT) a]
@@ -28,8 +30,21 @@ read_liberty $sram_lib
 read_def $def_file
 set ::clock_tree_built 1
 read_sdc constraints/$design_name.sdc
-read_spef $spef_file
-note "== $corner corner ([lindex [dict get $view_corners $corner] 0], [lindex [dict get $view_corners $corner] 1] RC), $def_file"
+if {$estimated} {
+    source $platform_dir/setRC.tcl
+    estimate_parasitics -placement
+    set wires "wires estimated from the placement"
+} else {
+    read_spef $spef_file
+    set wires "[lindex [dict get $view_corners $corner] 1] RC"
+}
+note "== $corner corner ([lindex [dict get $view_corners $corner] 0], $wires), $def_file"
+
+# Report where the clock ports are
+foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+    set box [lindex [[lindex [[[ord::get_db_block] findBTerm $clock] getBPins] 0] getBoxes] 0]
+    note [format "%-9s port at (%.2f, %.2f) um" $clock [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+}
 
 # Measure each register's clock latency midway between its early and late arrival
 proc latencies {clock} {
