@@ -221,7 +221,7 @@ test:
 # Simulate the RTL in four states through both resets and hold every control output known
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
 	$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
-SRAM_MODEL := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+SRAM_MODEL := model/sky130_sram_2kbyte_1rw1r_32x512_8.v
 XCHECK_CASES := together core_first cfg_first
 
 .PHONY: xcheck scan-shift

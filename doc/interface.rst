@@ -307,6 +307,22 @@ Halt latency
   cross-trigger, ``core_halt`` is 1 in the third ``clk_core`` cycle after the ``clk_cfg``
   edge that samples the rising edge of ``xtrig_in``. ``core_trig`` has the same latency.
 
+ENABLE latency
+  A write of ``CTRL`` takes effect at the ``clk_cfg`` edge at which ``s_axi_bvalid`` rises for
+  it, not at the later edge of the response handshake, which ``s_axi_bready`` may delay. Here
+  cycle 0 is the ``clk_core`` cycle that starts at that edge. The sequencer sees the new
+  ``ENABLE`` in cycle 0, together with the bundle that was at the pins in cycle -2.
+  After a write that sets ``ENABLE``, the state is ARMED from cycle 1, the bundle at the pins in
+  cycle -1 is the first that counts, starts, halts or triggers, and a halt or trigger on it
+  drives ``core_halt`` or ``core_trig`` to 1 in cycle 3. After a write that clears ``ENABLE``
+  in ARMED or DONE, the bundle at the pins in cycle -2 neither counts, halts nor triggers, the
+  state is DISABLED and the counters are 0 from cycle 1, and ``core_halt`` is 0 from cycle 2.
+  In CAPTURE, that bundle is the last traced unless the trace has already ended, and the state
+  reads CAPTURE until the flush of the last record and the partial word ends. The state is
+  DISABLED and the counters are 0 from the cycle after the later of cycle 0 and the last cycle
+  of the flush, and ``core_halt`` is 0 from the cycle after that. ``IRQ_STATUS.DONE`` is set
+  only when the flush ended before cycle 0.
+
 Record stream
 -------------
 

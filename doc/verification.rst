@@ -22,8 +22,11 @@ Runs
        ``FIGURE records_per_cycle``. Its activity gives the power figure.
    * - ``halts``
      - Halts through each comparator, each counter on every event source and ``xtrig_in``,
-       each printing ``FIGURE halt_latency_cycles``. A sweep drives, for every comparator,
-       window and VALUE and MASK bit, a single-bit near miss and an unmasked difference.
+       each printing ``FIGURE halt_latency_cycles``. The exact cycle in which a write of
+       ``CTRL`` reaches ``core_halt`` and ``core_trig``, and a write of ``ENABLE`` = 0 swept
+       one cycle a step across the end of a capture that a stop condition ended. A sweep
+       drives, for every comparator, window and VALUE and MASK bit, a single-bit near miss and
+       an unmasked difference.
    * - ``stop_full``
      - Stop-when-full, with and without a stop condition on the dropped bundle, and a drop in
        the last buffer word.
@@ -31,7 +34,9 @@ Runs
      - A wrapped stop far from a 4,096-cycle boundary, ending with a 300-cycle quiet run,
        decoded to absolute cycles.
    * - ``readback``
-     - Reads swept across the cycle in which their word is written.
+     - Reads swept across the cycle in which their word is written. A read issued to the
+       SRAM in the cycle that writes its row gets a word from the SRAM model that fails the
+       data check.
    * - ``settings``
      - Every setting refused with SLVERR while enabled, and a 64-bit value written in halves
        during capture never matching torn.
@@ -40,7 +45,8 @@ Runs
        and masking.
    * - ``resets``
      - Each reset alone in mid-traffic, an access in the first ``clk_cfg`` cycle after each,
-       and the edge at which each reset acts.
+       a minimum-length core reset while ``core_halt`` is 1 at both ``clk_cfg`` phases, and
+       the edge at which each reset acts.
    * - ``reset_sweep``
      - Minimum-length resets, alone and together, at every cycle of a buffer read and of an
        event between the clocks.
@@ -54,32 +60,118 @@ Runs
      - Start and stop on one bundle, idle and stall folding, 4,096-cycle timestamps, 8 and
        16-bit deltas at their boundaries, a stop that ends on a word boundary.
 
+In every run, a capture that a write of ``ENABLE`` = 0 ends must end with the bundle that
+*keighley-trc interface*, section Sequencer (ENABLE latency), names for the edge at which
+BVALID rose, and after such a write in ARMED ``core_halt`` must fall exactly two cycles after
+that edge.
+
 Beside the bench, ``make xcheck`` runs a four-state reset simulation of the RTL in which no
 control output may be unknown, and ``make scan-shift`` shifts a pattern through every chain
 of the routed netlist.
 
+SRAM model
+----------
+
+The bench, the gate-level runs of the sign-off command, the four-state reset simulation and
+the scan shift simulation use the project's model of the SRAM macro
+(``model/sky130_sram_2kbyte_1rw1r_32x512_8.v``) in place of the kit's. Its timing is that of
+the kit's model: each port registers its inputs at the rising edge of its clock, its output
+turns unknown 1 ns later, and the write and the read act at the falling edge, with the read
+data 3 ns after it. The kit's model returns a defined word, and prints a warning, when port 1
+reads the address that port 0 writes at the same rising edge. That read is undefined in the
+macro, so the project's model returns an unknown word on ``dout1`` instead. A two-state
+simulator has no X, so there the model returns the complement of the old word, with bit 0
+inverted when the new word equals that complement. The word then differs from both the old
+and the new data, and a read that races a write fails any data check.
+
 Known weaknesses
 ----------------
 
-These were found by the mutant check's other draws and by reading the bench. Each is left
-open because no test at the ports can reach it under what the specification fixes.
+These were found by the mutant check's draws and by reading the bench. Each is left open
+because no test at the ports can reach it under what the specification fixes.
 
-* The one-cycle hold of a readback that meets a write to the same row (``trc_buffer``) can
-  be removed without a failing run. The specification fixes neither the delay from a bundle
-  to its SRAM write nor the delay from the read handshake to the SRAM read, so the bench
-  accepts the old or the new word with one clean switch point (draw 2, mutant 27; draw 3,
-  mutant 95).
-* A one-cycle later clear of ``core_halt``, the trigger flag and the counters when capture is
-  disabled is not seen, because the cycle in which the sequencer sees ``ENABLE`` is not
-  visible at the pins (draw 2, mutant 100; draw 3, mutant 5).
-* A lost reset of the halt flag in ``trc_sequencer`` is not seen, because every legal core
-  reset also disables the sequencer, which clears it (draw 3, mutant 99).
+* A lost reset of the halt flag in ``trc_sequencer`` cannot be seen at any port (draw 3,
+  control mutant 99). A core reset alone clears ``CTRL.ENABLE`` well before the core domain
+  leaves reset, and the disabled sequencer then clears the flag. The table follows a
+  minimum-length core reset that starts while ``core_halt`` is 1. Edge 1 is the first
+  ``clk_core`` edge that samples ``rst_core_n`` low, and edges 9 and 10 sample it high again.
+  The case was traced in a simulation of the RTL with the flag's reset removed, at both
+  ``clk_cfg`` phases.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Edge
+       - Core domain
+     * - 2
+       - The synchronizer output falls and the domain is in reset.
+     * - 3
+       - The state, ``core_halt`` and the halt event take their reset values, and
+         ``STATUS.CORE_RESET`` is set. Without its reset the halt flag stays 1, because
+         ``ENABLE`` is still 1.
+     * - 4 or 5
+       - The first ``clk_cfg`` edge after edge 3 clears ``CTRL.ENABLE``.
+     * - 5 or 6
+       - The sequencer sees ``ENABLE`` = 0 and clears the halt flag.
+     * - 10
+       - The domain leaves reset, and ``core_halt`` takes the flag, which is 0, at edge 11.
+
+  From edge 3 to edge 10, ``core_halt``, ``STATUS.HALT`` and the halt event are held at 0 by
+  their own resets, so the flag never reaches a port. Only a core reset that ends before the
+  flag clears would show it, and a reset below its minimum length has no defined effect.
+  ``ENABLE`` cannot stay 1 through a core reset either, because the configuration domain
+  clears it, refuses a write that sets it, and clears it on its own reset. The ``resets`` run
+  checks this case at both ``clk_cfg`` phases.
+* The specification does not fix the length of the flush after the last traced bundle, so
+  the disable sweep of the ``halts`` run takes it from the first step that sets
+  ``IRQ_STATUS.DONE``. It is 9 cycles in this RTL.
 * The workload run compares the final buffer and a sample of the words written during
   capture, not every word, because an AXI read takes about 24 core cycles.
 * The ``readback`` run assumes a fixed delay from the read handshake to the SRAM read, and
   the reset runs bound each AXI access to 2,000 cycles, which the specification does not.
 
-The default draw catches 30 of 30 mutants and 20 of 20 control mutants, and the bench
-covers 100% of the RTL's lines and 99.5% of its branches (run 03). The branch not reached is
-the scan-mode bypass of ``trc_reset_sync``, which the scan shift simulation exercises on the
-netlist.
+Results
+-------
+
+``make test`` at 2026-12-25 19:03 UTC passed lock, design, bench, coverage and mutants. The
+bench covers 100% of the RTL's lines (470 of 470) and 99.5% of its branches (188 of 189).
+The branch not reached is the scan-mode bypass of ``trc_reset_sync``, which the scan shift
+simulation exercises on the netlist.
+
+The mutant check was run for each draw with ``signoff run signoff/keighley_trc.toml --only
+mutants`` at 2026-12-25, the default draw as part of that ``make test`` and again alone, and
+the others with ``--seed 2`` and ``--seed 3``. A mutant that a proof shows equivalent, or
+that sign-off sets aside because it changes only a RAM's idle pins or scan mode, is replaced
+by another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutants caught
+     - Control mutants caught
+     - Survivors
+   * - default
+     - 30 of 30
+     - 20 of 20
+     - none
+   * - 2
+     - 30 of 30
+     - 20 of 20 (2 proved equivalent)
+     - none
+   * - 3
+     - 30 of 30 (2 proved equivalent, 2 set aside)
+     - 19 of 20 (1 set aside)
+     - control mutant 99, the lost reset of the halt flag (above)
+
+With the kit's SRAM model and the earlier bench, draw 2 caught 29 of 30 and 19 of 20
+(mutants 27 and 100 survived), and draw 3 caught 29 of 30 and 18 of 20 (mutants 5, 95 and 99
+survived). Mutants 27 and 95, which remove or invert the hold of a readback that meets a
+write to the same row, now fail the ``readback`` run on the SRAM model's unknown word.
+Mutants 100 and 5, which clear ``core_halt`` one cycle late when a capture ends, now fail the
+disable sweep of the ``halts`` run.
+
+The gate-level runs (``--only gatesim``) at 2026-12-25 passed every run on the synthesized and
+the routed netlist from all four starts with the project's SRAM model. ``make xcheck`` passed
+its three cases, and the scan shift simulation, run with the commands of ``make scan-shift``
+on the routed netlist of that day, passed all 16 chains.

@@ -14,6 +14,7 @@ gds = "build/gds/keighley_trc.gds"
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = "model/sky130_sram_2kbyte_1rw1r_32x512_8.v"
 
 [[mode]]
 name = "func"
