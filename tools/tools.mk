@@ -39,8 +39,8 @@ report_json: 'report.json'
 endef
 export EQUIVALENCE_JOB
 
-# Simulation in four states, where every register and SRAM word starts at X, with the kit's cell and
-# SRAM models read as libraries in their functional form
+# Simulation in four states, where every register and SRAM word starts at X, with the kit's cell models
+# and the project's SRAM model read as libraries in their functional form
 SIMULATE = $(POPPY) sim --threads 4 --build-threads 4 --timescale 1ns/1ps -DFUNCTIONAL \
 	$(addprefix -v ,$(CELL_MODELS) $(SRAM_MODEL))
 
