@@ -28,7 +28,7 @@ PINNED := taskset -c $(STAGE_CPUS)
 export NUM_COMPARATORS
 
 .DELETE_ON_ERROR:
-.PHONY: test ci signoff record synth floorplan scan place stitch cts grt route gds views clock-report check-floorplan check-floorplan-broken equivalence early ci-flow clean-flow FORCE
+.PHONY: test ci signoff record synth floorplan scan place stitch cts grt route gds views clock-report check-floorplan check-floorplan-routed check-floorplan-broken equivalence early ci-flow clean-flow FORCE
 
 # Hash a stage's inputs into its stamp
 # The stamp is rewritten only when the hash changes, so a stage runs again only when the content of its
@@ -176,6 +176,9 @@ clock-report: build/views/$(DESIGN).lef scripts/clock_report.tcl
 check-floorplan: build/stitch/$(DESIGN).def
 	CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl
 
+check-floorplan-routed: build/route/$(DESIGN).def
+	CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl
+
 FLOORPLAN_FAULTS := sram pin
 
 check-floorplan-broken: build/stitch/$(DESIGN).def
@@ -253,7 +256,7 @@ scan-shift: $(SCAN_NETLIST) scripts/scan_chains.py
 	exit $$status
 
 # Build the block to GDS and its views from a clean checkout, run the project's own checks, then sign-off
-signoff: gds views check-floorplan check-floorplan-broken clock-report scan-shift xcheck
+signoff: gds views check-floorplan check-floorplan-routed check-floorplan-broken clock-report scan-shift xcheck
 	signoff run $(SIGNOFF_CONFIG)
 
 # Sign off and write the main figures to runs/signoff.csv, to be committed

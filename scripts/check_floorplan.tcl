@@ -35,7 +35,7 @@ proc source_net {net} {
         set master [[$driver getMaster] getName]
         if {[regexp {__(clk)?inv_|__bufinv_} $master]} {
             set inverted [expr {!$inverted}]
-        } elseif {![regexp {__(clk)?buf_|__bufbuf_} $master]} {
+        } elseif {![regexp {__(clk)?buf_|__bufbuf_|__dlygate|__dlymetal|__clkdlybuf} $master]} {
             break
         }
         set net [[$driver findITerm A] getNet]
@@ -51,6 +51,7 @@ expect {$clock_layers eq "met3-met5"} "clocks route on met3 to met5 ($clock_laye
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in $fill_cells} continue
     set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
