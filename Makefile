@@ -150,10 +150,13 @@ build/gds/$(DESIGN).gds: build/gds/stamp
 VIEW_CORNERS := slow typical fast
 views: build/views/$(DESIGN).lef
 
-build/views/stamp: build/route/$(DESIGN).def flow/views.tcl flow/timing_model.tcl $(FLOW_COMMON) FORCE
+build/views/stamp: build/route/$(DESIGN).def flow/extract.tcl flow/views.tcl flow/timing_model.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 
+# The parasitics are extracted by OpenROAD, whose capacitances equal sign-off's (tools/README.rst)
 build/views/$(DESIGN).lef: build/views/stamp
+	$(call run_stage,extract,EXTRACT_DEF=build/route/$(DESIGN).def EXTRACT_PREFIX=build/views/$(DESIGN)_ \
+		EXTRACT_CORNERS="$(VIEW_CORNERS)" $(PINNED) $(OPENROAD) flow/extract.tcl)
 	$(call run_stage,views,$(PINNED) $(PNR) flow/views.tcl)
 	@for corner in $(VIEW_CORNERS); do \
 		VIEW_CORNER=$$corner $(PNR) flow/timing_model.tcl > build/views/timing_model_$$corner.log 2>&1 || \

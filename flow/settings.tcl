@@ -21,6 +21,8 @@ set fast_rc_scale 0.89
 # Liberty corner and extraction rules of each hand-off corner
 set view_corners {slow {ss_100C_1v60 max} typical {tt_025C_1v80 nom} fast {ff_n40C_1v95 min}}
 set extraction_rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+# Resistance of each cut layer in ohms, from the extraction section of the kit's Magic technology file
+set via_resistances {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
 # The SRAM view is a run-time copy with a reachable slew limit on the address and mask pins.
 set sram_lib build/lib/${sram_master}_TT_1p8V_25C.lib
 set site unithd

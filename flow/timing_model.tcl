@@ -3,13 +3,17 @@
 source flow/settings.tcl
 source flow/common.tcl
 set stage_dir build/views
+set view_database build/route/$design_name.odb
+# Another revision's views come from its own database into its own folder
+if {[info exists ::env(VIEW_DIR)]} { set stage_dir $::env(VIEW_DIR) }
+if {[info exists ::env(VIEW_DATABASE)]} { set view_database $::env(VIEW_DATABASE) }
 set corner $::env(VIEW_CORNER)
 set_thread_count 4
 
 # Read one corner alone, so that the model takes no delay of another
 read_liberty $cell_lib_dir/sky130_fd_sc_hd__[lindex [dict get $view_corners $corner] 0].lib
 read_liberty $sram_lib
-read_db build/route/$design_name.odb
+read_db $view_database
 
 # Read the constraints without the driving cells of the inputs
 # The model would count the clock port's driving cell into every arc, which the level above times again.

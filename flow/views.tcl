@@ -3,9 +3,15 @@
 source flow/settings.tcl
 source flow/common.tcl
 set stage_dir build/views
+set view_database build/route/$design_name.odb
+set view_threads $route_threads
+# Another revision's views come from its own database into its own folder
+if {[info exists ::env(VIEW_DIR)]} { set stage_dir $::env(VIEW_DIR) }
+if {[info exists ::env(VIEW_DATABASE)]} { set view_database $::env(VIEW_DATABASE) }
+if {[info exists ::env(VIEW_THREADS)]} { set view_threads $::env(VIEW_THREADS) }
 set report_dir $stage_dir/reports
 file mkdir $report_dir
-set_thread_count $route_threads
+set_thread_count $view_threads
 
 # Read the routed design at every hand-off corner
 define_corners {*}[dict keys $view_corners]
@@ -13,7 +19,7 @@ dict for {corner entry} $view_corners {
     read_liberty -corner $corner $cell_lib_dir/sky130_fd_sc_hd__[lindex $entry 0].lib
     read_liberty -corner $corner $sram_lib
 }
-read_db build/route/$design_name.odb
+read_db $view_database
 set ::clock_tree_built 1
 read_constraints
 
@@ -22,13 +28,7 @@ write_abstract_lef -bloat_occupied_layers $stage_dir/$design_name.lef
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $stage_dir/$design_name.v
 write_sdc $stage_dir/$design_name.sdc
 
-# Extract each corner with the kit's rules and write its parasitics
-dict for {corner entry} $view_corners {
-    extract_parasitics -ext_model_file $extraction_rules.[lindex $entry 1].calibre
-    write_spef $stage_dir/${design_name}_$corner.spef
-}
-
-# Report the slack on the extracted parasitics of each corner
+# Report the slack on the parasitics of each corner, extracted beforehand by flow/extract.tcl
 dict for {corner entry} $view_corners {
     read_spef -corner $corner $stage_dir/${design_name}_$corner.spef
 }
