@@ -28,7 +28,7 @@ PINNED := taskset -c $(STAGE_CPUS)
 export NUM_COMPARATORS
 
 .DELETE_ON_ERROR:
-.PHONY: test ci signoff record synth floorplan scan place stitch cts grt route gds views clock-report check-floorplan check-floorplan-routed check-floorplan-broken equivalence early ci-flow clean-flow FORCE
+.PHONY: test ci signoff record release synth floorplan scan place stitch cts grt route gds views clock-report check-floorplan check-floorplan-routed check-floorplan-broken equivalence early ci-flow clean-flow FORCE
 
 # Hash a stage's inputs into its stamp
 # The stamp is rewritten only when the hash changes, so a stage runs again only when the content of its
@@ -258,13 +258,29 @@ scan-shift: $(SCAN_NETLIST) scripts/scan_chains.py
 	echo "scan-shift: simulation ended with exit $$status in $$(( $$(date +%s) - start )) s, log in build/scan_shift/scan_shift.log"; \
 	exit $$status
 
-# Build the block to GDS and its views from a clean checkout, run the project's own checks, then sign-off
-signoff: gds views check-floorplan check-floorplan-routed check-floorplan-broken clock-report scan-shift xcheck
-	signoff run $(SIGNOFF_CONFIG)
+# Build both revisions to GDS and their views from a clean checkout, run the project's own checks, sign
+# each revision off, and gather the hand-off views of both
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-broken clock-report scan-shift xcheck \
+	eco-check eco-check-broken
 
-# Sign off and write the main figures to runs/signoff.csv, to be committed
-record: gds views
+signoff: gds views eco $(OWN_CHECKS)
+	$(MAKE) scan-shift SCAN_NETLIST=build/eco/$(DESIGN).v
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a revision failed sign-off"; exit 1; fi
+	$(MAKE) handoff
+
+# Sign both revisions off and write their main figures to runs/signoff.csv, to be committed
+record: gds views eco
 	signoff run $(SIGNOFF_CONFIG) --record
+	signoff run $(ECO_SIGNOFF_CONFIG) --record
+
+# Sign both revisions off with the release bars, under which nothing may be pending
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Everything that continuous integration runs
 ci: test ci-flow
@@ -272,4 +288,93 @@ ci: test ci-flow
 # Remove the flow's results
 clean-flow:
 	rm -rf build/lib build/synth build/floorplan build/scan build/place build/stitch build/cts build/grt build/route \
-		build/gds build/views build/check build/equivalence
+		build/gds build/views build/check build/equivalence build/eco build/handoff
+
+# Take the routed database to 83.2 MHz by timing ECO rounds, then write its GDS and views
+ECO_SETTING = $(shell awk '$$1 == "set" && $$2 == "$(1)" {print $$3}' eco/settings.tcl)
+ECO_CORE_PERIOD := $(call ECO_SETTING,eco_core_period)
+ECO_MAX_ROUNDS := $(call ECO_SETTING,eco_max_rounds)
+ECO_TOUCH_LIMIT := $(call ECO_SETTING,eco_touch_limit)
+ECO_BASE_DEF := build/route/$(DESIGN).def
+
+.PHONY: eco eco-check eco-check-broken handoff
+
+eco: build/eco/$(DESIGN).def build/eco/$(DESIGN).gds build/eco/views/$(DESIGN).lef
+
+build/eco/stamp: $(ECO_BASE_DEF) eco/eco_round.tcl flow/extract.tcl eco/settings.tcl $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+# Each round is timed on parasitics extracted afresh from the DEF that it starts from. The rounds end once
+# one finds nothing to repair; after the last repair one more round only times the result.
+build/eco/$(DESIGN).def: build/eco/stamp
+	@rm -rf build/eco/round* build/eco/rounds.txt
+	@start_def=$(ECO_BASE_DEF); \
+	for round in $$(seq 1 $$(( $(ECO_MAX_ROUNDS) + 1 ))); do \
+		echo "eco: round $$round started from $$start_def"; start=$$(date +%s); \
+		EXTRACT_DEF=$$start_def EXTRACT_PREFIX=build/eco/round$$round/start_ EXTRACT_CORNERS="slow fast" \
+			$(PINNED) $(OPENROAD) flow/extract.tcl \
+			> build/eco/extract$$round.log 2>&1 || \
+			{ tail -20 build/eco/extract$$round.log; echo "eco: extraction for round $$round failed"; exit 1; }; \
+		repair=1; if [ $$round -gt $(ECO_MAX_ROUNDS) ]; then repair=0; fi; \
+		ECO_ROUND=$$round ECO_REPAIR=$$repair $(PINNED) $(PNR) eco/eco_round.tcl > build/eco/round$$round.log 2>&1 || \
+			{ tail -20 build/eco/round$$round.log; echo "eco: round $$round failed, log in build/eco/round$$round.log"; exit 1; }; \
+		grep "^eco round $$round:" build/eco/round$$round.log; \
+		echo "eco: round $$round done in $$(( $$(date +%s) - start )) s"; \
+		status=$$(cat build/eco/round$$round/status); \
+		if [ "$$status" != repaired ]; then break; fi; \
+		start_def=build/eco/round$$round/$(DESIGN).def; \
+	done; \
+	if [ "$$status" = missed ]; then echo "eco: timing still missed after $(ECO_MAX_ROUNDS) rounds of repair"; exit 1; fi; \
+	if [ "$$status" = margin ]; then echo "eco: every slack is positive, but some lie inside the repair margin"; fi; \
+	for kind in odb v def; do cp build/eco/round$$round/$(DESIGN).$$kind build/eco/$(DESIGN).$$kind || exit 1; done; \
+	echo "eco: round $$round written to build/eco/$(DESIGN).odb, .def and .v"
+
+build/eco/$(DESIGN).odb build/eco/$(DESIGN).v: build/eco/$(DESIGN).def
+
+build/eco/gds/stamp: build/eco/$(DESIGN).def flow/gds_merge.py $(SRAM_LEF) FORCE
+	$(call stamp,$(GDS_CELLS))
+
+build/eco/$(DESIGN).gds: build/eco/gds/stamp
+	$(call run_stage,gds,$(PYTHON_EXE) flow/gds_merge.py build/eco/$(DESIGN).def $@ --map $(LAYER_MAP) \
+		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --cells ,$(GDS_CELLS)))
+
+ECO_VIEW_ENV := VIEW_DIR=build/eco/views VIEW_DATABASE=build/eco/$(DESIGN).odb CLK_CORE_PERIOD=$(ECO_CORE_PERIOD)
+
+build/eco/views/stamp: build/eco/$(DESIGN).def flow/extract.tcl flow/views.tcl flow/timing_model.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$(ECO_CORE_PERIOD))
+
+build/eco/views/$(DESIGN).lef: build/eco/views/stamp
+	$(call run_stage,extract,EXTRACT_DEF=build/eco/$(DESIGN).def EXTRACT_PREFIX=build/eco/views/$(DESIGN)_ \
+		EXTRACT_CORNERS="$(VIEW_CORNERS)" $(PINNED) $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,views,$(ECO_VIEW_ENV) VIEW_THREADS=4 $(PINNED) $(PNR) flow/views.tcl)
+	@for corner in $(VIEW_CORNERS); do \
+		$(ECO_VIEW_ENV) VIEW_CORNER=$$corner $(PINNED) $(PNR) flow/timing_model.tcl > build/eco/views/timing_model_$$corner.log 2>&1 || \
+			{ tail -20 build/eco/views/timing_model_$$corner.log; exit 1; }; \
+		grep "timing model" build/eco/views/timing_model_$$corner.log; \
+	done
+
+# Count the instances that the ECO touched, and compare the macros and supply wiring with the base
+eco-check: build/eco/$(DESIGN).def scripts/eco_changes.py scripts/eco_frozen.py
+	python3 scripts/eco_changes.py $(ECO_BASE_DEF) $< --limit $(ECO_TOUCH_LIMIT) --table build/eco/changes.txt
+	python3 scripts/eco_frozen.py $(ECO_BASE_DEF) $<
+
+# See each ECO check fail on a copy of the ECO broken where that check looks
+eco-check-broken: build/eco/$(DESIGN).def scripts/eco_break.py scripts/eco_changes.py scripts/eco_frozen.py
+	@mkdir -p build/eco/check
+	@for case in sram:eco_frozen strap:eco_frozen resize:eco_changes; do \
+		fault=$${case%%:*}; check=$${case##*:}; \
+		python3 scripts/eco_break.py $< build/eco/check/broken_$$fault.def --fault $$fault || exit 1; \
+		options=; if [ $$check = eco_changes ]; then options="--limit $(ECO_TOUCH_LIMIT)"; fi; \
+		status=0; python3 scripts/$$check.py $(ECO_BASE_DEF) build/eco/check/broken_$$fault.def $$options \
+			> build/eco/check/broken_$$fault.log 2>&1 || status=$$?; \
+		grep "FAIL\|cannot run" build/eco/check/broken_$$fault.log; \
+		if [ $$status -ne 1 ]; then echo "eco-check-broken: $$check ended with exit $$status on the ECO broken by '$$fault'"; exit 1; fi; \
+		echo "eco-check-broken: $$check failed on the ECO broken by '$$fault', as it must"; \
+	done
+
+# Gather the views and the sign-off reports of both revisions, each from a sign-off of its own layout
+handoff: gds views eco
+	python3 scripts/eco_handoff.py --def $(ECO_BASE_DEF) --gds build/gds/$(DESIGN).gds --views build/views \
+		--signoff build/signoff/$(DESIGN) --out build/handoff/base
+	python3 scripts/eco_handoff.py --def build/eco/$(DESIGN).def --gds build/eco/$(DESIGN).gds --views build/eco/views \
+		--signoff build/signoff/$(DESIGN)_eco --out build/handoff/eco

@@ -1,0 +1,236 @@
+# keighley-trc timing ECO round
+
+source flow/settings.tcl
+source flow/common.tcl
+source eco/settings.tcl
+set round $::env(ECO_ROUND)
+set eco_dir build/eco
+if {[info exists ::env(ECO_DIR)]} { set eco_dir $::env(ECO_DIR) }
+set stage_dir $eco_dir/round$round
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+set_thread_count $eco_threads
+
+# Start from the routed database, or from the round before
+if {$round == 1} {
+    set start_db build/route/$design_name.odb
+} else {
+    set start_db $eco_dir/round[expr {$round - 1}]/$design_name.odb
+}
+read_corner_libraries
+read_db $start_db
+set block [ord::get_db_block]
+stage_banner "eco round $round: started from $start_db"
+
+# Write the start through, so that a round without repairs leaves the database as it found it
+proc write_design {} {
+    write_db $::stage_dir/$::design_name.odb
+    write_def $::stage_dir/$::design_name.def
+    write_verilog -remove_cells [concat [list $::tap_cell] $::fill_cells] $::stage_dir/$::design_name.v
+}
+write_design
+
+# Read the constraints at the ECO clock
+set ::env(CLK_CORE_PERIOD) $eco_core_period
+set ::clock_tree_built 1
+read_constraints
+free_scan_enable
+set_corner_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Read the parasitics of the start, extracted as sign-off extracts them
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/start_$corner.spef
+}
+
+# Take the figures that decide a round, each at its own corner
+proc eco_figures {} {
+    return [dict create \
+        setup [worst_slack -max -corner slow] setup_total [total_negative_slack -max -corner slow] \
+        hold_slow [worst_slack -min -corner slow] hold_slow_total [total_negative_slack -min -corner slow] \
+        hold_fast [worst_slack -min -corner fast] hold_fast_total [total_negative_slack -min -corner fast]]
+}
+
+proc figure_text {figures} {
+    format "setup ss WNS %+.3f TNS %.3f, hold ss WNS %+.3f TNS %.3f, hold ff WNS %+.3f TNS %.3f ns" \
+        {*}[lmap key {setup setup_total hold_slow hold_slow_total hold_fast hold_fast_total} { dict get $figures $key }]
+}
+
+proc misses {figures setup_floor hold_floor} {
+    expr {[dict get $figures setup] < $setup_floor || [dict get $figures hold_slow] < $hold_floor ||
+          [dict get $figures hold_fast] < $hold_floor}
+}
+
+report_corners $report_dir/start.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap fanout input_pins} -digits 3 > $report_dir/start_setup_slow.rpt
+foreach corner {slow fast} {
+    report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+        -fields {slew cap fanout input_pins} -digits 3 > $report_dir/start_hold_$corner.rpt
+}
+set before [eco_figures]
+stage_banner "eco round $round: start at [figure_text $before]"
+
+# Record the result of the round for make and for the run table
+proc finish_round {status text} {
+    set stream [open $::stage_dir/status w]
+    puts $stream $status
+    close $stream
+    set line "eco round $::round: $text"
+    set stream [open $::eco_dir/rounds.txt a]
+    puts $stream $line
+    close $stream
+    puts $line
+}
+
+# Stop here when nothing misses its margin, or when no round is left to repair in
+if {![misses $before $eco_setup_margin $eco_hold_margin]} {
+    finish_round met "nothing to repair; [figure_text $before]"
+    exit
+}
+if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
+    set status [expr {[misses $before 0 0] ? "missed" : "margin"}]
+    finish_round $status "no repair left; [figure_text $before]"
+    exit
+}
+
+# Keep the place of every instance before the repair
+set placed_before {}
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Sort the changed instances into new, resized and moved ones
+proc changed_instances {} {
+    set changes {added {} resized {} moved {}}
+    foreach inst [$::block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sky130_fd_sc_hd__fill_* $master]} continue
+        set name [$inst getName]
+        if {![dict exists $::placed_before $name]} {
+            dict lappend changes added $inst
+            continue
+        }
+        lassign [dict get $::placed_before $name] old_master old_location old_orient
+        if {$master ne $old_master} {
+            dict lappend changes resized $inst
+        } elseif {[$inst getLocation] ne $old_location || [$inst getOrient] ne $old_orient} {
+            dict lappend changes moved $inst
+        }
+    }
+    return $changes
+}
+
+# Legalize only the cells that the repair added or changed
+# Every other movable cell is locked for the legalizer, so that none of them moves to make room.
+proc legalize_changed {} {
+    set free {}
+    foreach inst [concat {*}[dict values [changed_instances]]] {
+        dict set free $inst 1
+    }
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set_placement_padding -masters $::tie_cell -left 1 -right 1
+    set failed [catch {detailed_placement} message]
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    if {$failed} {
+        error $message
+    }
+    check_placement
+}
+
+# Take the wires off every net of a changed cell, so that the router wires them again
+proc unroute_changed {} {
+    set nets {}
+    foreach inst [concat {*}[dict values [changed_instances]]] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+                lappend nets $net
+            }
+        }
+    }
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [llength $nets]
+}
+
+# Route the changed nets in detail and count what the router left
+proc route_changed {label} {
+    detailed_route -output_drc $::report_dir/drc_$label.rpt -verbose 1 {*}$::detailed_route_options
+    set stream [open $::report_dir/drc_$label.rpt]
+    set violations [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+    return $violations
+}
+
+# Repair setup by sizing, then by sizing and buffers, then hold, on the incremental global routes
+# Cell moves, pin swaps, clones, rebuilt logic and buffer removal are kept out, so that every change is a
+# size or a buffer. The last gasp is left out too, because it may change the clock tree.
+remove_fillers
+global_route -start_incremental
+set frozen_moves [concat {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp} $eco_repair_options]
+if {[dict get $before setup] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence size {*}$frozen_moves
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$frozen_moves
+}
+repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options {*}$frozen_moves
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+legalize_changed
+set unrouted [unroute_changed]
+global_route -end_incremental -allow_congestion
+stage_banner "eco round $round: $unrouted nets of changed cells routed again"
+set violations [route_changed timing]
+
+# Repair the antennas of the rerouted nets, and route again after each repair
+set antennas [check_antennas -report_file $report_dir/antennas.rpt]
+for {set pass 1} {$antennas > 0 && $pass <= $eco_antenna_rounds} {incr pass} {
+    stage_banner "eco round $round: $antennas nets break the antenna rule before repair $pass"
+    global_route -start_incremental
+    repair_antennas $diode_cell -ratio_margin $antenna_margin
+    legalize_changed
+    unroute_changed
+    global_route -end_incremental -allow_congestion
+    set violations [route_changed antenna_$pass]
+    set antennas [check_antennas -report_file $report_dir/antennas.rpt]
+}
+if {$antennas > 0} {
+    error "eco round $round: $antennas nets still break the antenna rule"
+}
+if {$violations > 0} {
+    error "eco round $round: $violations routing violations left, see $report_dir"
+}
+
+# Fill the rows and join the supplies of the new cells
+filler_placement $fill_cells
+global_connect
+check_placement
+check_supplies
+
+# Count the changes of this round
+set changes [changed_instances]
+set counts [lmap kind {added resized moved} { llength [dict get $changes $kind] }]
+set removed 0
+dict for {name entry} $placed_before {
+    if {![string match sky130_fd_sc_hd__fill_* [lindex $entry 0]] && [$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+
+# Write the repaired database, which the next round times on fresh parasitics
+write_design
+lassign $counts added resized moved
+finish_round repaired [format "repaired, %d added, %d removed, %d resized, %d moved; start %s" \
+    $added $removed $resized $moved [figure_text $before]]
