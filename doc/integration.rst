@@ -2,12 +2,12 @@ keighley-trc integration notes
 ==============================
 
 keighley-trc is delivered as one hard block, ``keighley_trc``, in sky130hd. It is a tall
-rectangle of about 1,590 x 3,830 um (core, estimate until RTL freeze) with eight SRAM macros
-along its east edge. Its long west edge faces the DSP core and carries the observation bus
-and the debug outputs. The configuration port, interrupt, cross-trigger, clocks, resets and
-scan ports are on the south edge. The block comes in two revisions, 80 MHz and 83.2 MHz. The
-second is a timing ECO of the first with the same outline, pins, macros, power grid and
-clock tree, so one chip floorplan serves both.
+rectangle, die 1,529.96 x 3,835.20 um (core 1,509.72 x 3,813.44 um), with eight SRAM macros
+along its east edge. Its long west edge faces the DSP core and carries the observation bus,
+the debug outputs, and the clock and reset ports. The configuration port, interrupt,
+cross-trigger and scan ports are on the south edge, west of the macros. The block comes in
+two revisions, 80 MHz and 83.2 MHz. The second is a timing ECO of the first with the same
+outline, pins, macros, power grid and clock tree, so one chip floorplan serves both.
 
 The behaviour at the ports and registers is specified in *keighley-trc interface*, and the
 derivation of the figures below in *keighley-trc plan*.
@@ -24,35 +24,28 @@ Ports and edges
      - Clock
    * - ``core_obs[159:0]``
      - in
-     - West, met3, bit order along the middle 800 um
+     - West, met3, bit order along the middle 800 um (y 1,518 to 2,318 um)
      - ``clk_core``
    * - ``core_halt``, ``core_trig``
      - out
      - West, met3, beside ``core_obs``
      - ``clk_core``
+   * - ``clk_core``, ``rst_core_n``, ``clk_cfg``, ``rst_cfg_n``
+     - in
+     - West, met3, in this order from north to south just below ``core_obs[0]``, at y
+       1,512.7, 1,507.9, 1,502.5 and 1,497.7 um (pin centres)
+     - resets asynchronous
    * - ``s_axi_*`` (AXI4-Lite, 32-bit data, 16-bit address)
      - in, out
-     - South, met2
+     - South, met2, x 470 to 780 um, channels AW, W, B, AR, R in that order
      - ``clk_cfg``
-   * - ``irq``, ``xtrig_out``
-     - out
-     - South, met2
+   * - ``xtrig_in``, ``xtrig_out``, ``irq``
+     - in, out, out
+     - South, met2, x 440 to 460 um
      - ``clk_cfg``
-   * - ``xtrig_in``
-     - in
-     - South, met2
-     - ``clk_cfg``
-   * - ``clk_core``, ``clk_cfg``
-     - in
-     - South, met2
-     -
-   * - ``rst_core_n``, ``rst_cfg_n``
-     - in
-     - South, met2
-     - asynchronous
    * - ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
-     - South, met2
+     - South, met2, x 30 to 400 um, in chain order
      - both, in ``shift``
    * - ``VPWR``, ``VGND``
      - supply
@@ -76,6 +69,51 @@ The skew between the ``clk_core`` and ``clk_cfg`` ports must stay within 100 ps 
 corner, in either direction. The block's constraints already add 100 ps to the setup and
 hold uncertainty of every path between the clocks, so you need not budget it again, but the
 chip's clock tree must hold it.
+
+Each clock port feeds a tree that is built inside the block. The insertion delay below is
+the clock arrival at the block's registers, from the port, on the extracted routed block
+(``make clock-report``, runs/, record 07). The SRAM clock pins sit behind clock gates and
+are clocked later than the registers, by the amount in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` min to max (ns)
+     - ``clk_cfg`` min to max (ns)
+     - SRAM clock pins (ns)
+   * - ss_100C_1v60, max RC
+     - 3.311 to 3.626 (mean 3.448)
+     - 3.317 to 3.460 (mean 3.396)
+     - 3.722 to 4.024
+   * - tt_025C_1v80, nominal RC
+     - 1.845 to 2.037 (mean 1.927)
+     - 1.822 to 1.902 (mean 1.861)
+     - 2.050 to 2.245
+   * - ff_n40C_1v95, min RC
+     - 1.225 to 1.362 (mean 1.284)
+     - 1.210 to 1.273 (mean 1.238)
+     - 1.354 to 1.491
+
+The means of the two trees lie within 0.07 ns of each other at every corner, and they equal
+sign-off's mean clock arrivals of run 07. The chip's
+clock tree should treat each port as a sink with this delay behind it. The ECO revision
+keeps the trees unchanged.
+
+The Liberty views carry the insertion delay in every arc from a clock port. For example the
+arc from ``clk_core`` to ``core_halt`` in the slow view (``keighley_trc_slow.lib``) gives a
+rise delay of 4.154 ns at a clock slew of 0 ns and the smallest load (1.1 fF), of which about
+3.4 ns is the tree and the rest the flip-flop and the output buffer (run 07):
+
+.. code-block:: text
+
+   pin("core_halt") {
+     direction : output;
+     timing() {
+       related_pin : "clk_core";
+       timing_type : rising_edge;
+       cell_rise(template_5) {
+         values("4.15404,4.22643,5.09227,7.73519", ...
 
 Both clocks are constrained with a 50% duty cycle. The read data of the buffer macros are
 captured half a ``clk_core`` cycle after its falling edge, so a large duty-cycle error at
@@ -197,8 +235,12 @@ there. The macro supplies are connected inside the block.
      - Value
    * - Each SRAM macro at full trace rate
      - 2.5 mW, eight macros
-   * - Whole block at 80 MHz, full trace rate
-     - About 60 mW (estimate)
+   * - Whole block at 80 MHz, full-rate workload (runs/, record 07)
+     - 58.4 mW (estimate, since the SRAMs have a typical view only)
+   * - Whole block at 83.2 MHz, full-rate workload (runs/, record 08)
+     - 59.9 mW (estimate, as above)
+   * - Static IR drop measured, each rail
+     - 0.067% at 80 MHz, 0.069% at 83.2 MHz
    * - Static IR drop allowed inside the block
      - 3% of the supply on each rail
 
@@ -208,38 +250,71 @@ ends adds to it, so the chip's own drop limit must leave the block its 3%.
 Hand-off views
 --------------
 
-The Makefile builds the views below from a clean checkout, for each revision.
+``make signoff`` builds both revisions from a clean checkout, signs each off, and then
+``make handoff`` gathers the views and reports of each into its own folder,
+``build/handoff/base`` (80 MHz) and ``build/handoff/eco`` (83.2 MHz). None of them is
+committed. A revision's folder is written only from a sign-off of that very layout: the
+script compares the DEF and GDS that sign-off read with the ones built.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
-   * - GDS
-     - Full layout with the SRAM macros
-   * - LEF
-     - Outline, pins and routing obstructions
-   * - Liberty
-     - One timing view per corner (``ss_100C_1v60``, ``tt_025C_1v80``, ``ff_n40C_1v95``)
-   * - Netlist
-     - Routed gate-level Verilog with the scan chains
-   * - SPEF
-     - Extracted parasitics of the routed block, one file per RC corner (max, nominal,
-       min)
-   * - SDC
-     - The block's constraints for ``func`` and ``shift``
+     - Content and how it is made
+   * - ``keighley_trc.v``
+     - Routed gate-level netlist with the scan chains, without taps and fill, written by the
+       router from the routed database
+   * - ``keighley_trc.gds``
+     - Full layout, the routed DEF merged with the kit's cell and SRAM layouts in KLayout
+       (``flow/gds_merge.py``)
+   * - ``keighley_trc.lef``
+     - Abstract with the outline, pins and routing obstructions, written by the router
+   * - ``lib/keighley_trc_{slow,typical,fast}.lib``
+     - Timing model of each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), each written in
+       a session of its own from the routed database and that corner's SPEF, with the
+       constraints less their input driving cells
+   * - ``spef/keighley_trc_{slow,typical,fast}.spef``
+     - Parasitics of the routed block at maximum, nominal and minimum RC, extracted by OpenROAD
+       with the kit's rules and via resistances (``flow/extract.tcl``)
+   * - ``keighley_trc.sdc``
+     - The block's constraints in ``func`` mode as the router reads them, at the revision's
+       period
+   * - ``timing/MODE_CORNER_{setup,hold}.rpt``, ``timing/MODE_CORNER.sdc``
+     - Sign-off's setup and hold reports and the constraints it applied, in ``func`` and
+       ``shift`` at each corner
+   * - ``ir/VPWR.log``, ``ir/VGND.log``
+     - Sign-off's static IR-drop analysis of each rail at the workload's power
+
+The revisions differ as follows. Everything else (outline, pins, macros, power grid, clock
+tree and function) is the same, which the ECO's sign-off (its frozen table) and ``make eco-check``
+compare with the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base (80 MHz)
+     - ECO (83.2 MHz)
+   * - ``clk_core``, ``clk_cfg`` periods in the SDC and the timing models
+     - 12.5 and 25 ns
+     - 12.02 and 24.04 ns
+   * - Cells
+     - routed base database
+     - one hold buffer added before the SRAM read register at the end of scan chain 15's
+       input, and that chain's scan-in buffer resized (runs/, record 08)
+   * - Power and IR drop
+     - workload at 12.5 ns
+     - workload at 12.02 ns
 
 Open items
 ----------
 
-The block is not yet signed off, and no layout run has been made. Every figure in these
-notes is the plan's, and those that rest on an estimate are marked. Measured figures will
-come from the runs recorded in runs/ and will replace them here.
+Chip-level timing on these views has not been run. The Liberty views are OpenROAD timing
+models of the routed block, whose arcs were not compared with flat timing of the block at a
+top level. The SRAM macros have a typical Liberty view only, so every figure that rests on
+their timing is an estimate.
 
-The outline width is set at RTL freeze, once the first synthesis fixes ``NUM_COMPARATORS``
-(4 to 12). The edges, pin order and supply pins will not change with it.
-
-When the views are first built, check two points that the tools do not: that the GDS has each
-pin shape on the metal drawing layer as well as the pin layer, so that chip wires reach it,
-and that the LEF gives each input pin an antenna gate area, since an abstract without one
-lets the chip's router pass antenna faults that appear in the merged GDS.
+When you merge the GDS, check that each pin shape is on the metal drawing layer as well as
+the pin layer, so that chip wires reach it, and give each input pin of the LEF an antenna
+gate area, since the abstract has none and an abstract without one lets the chip's router
+pass antenna faults that appear in the merged GDS.

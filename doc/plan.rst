@@ -299,9 +299,9 @@ comparator; runs/, record 01). ``NUM_COMPARATORS`` is therefore 12, and the plan
 corrected to about 23,000 cells after synthesis. The area rests on the comparators (5,193
 cells), the packer (4,338), the encoder (2,811) and the register banks (2,782).
 
-The specification's ``cells`` setting is 68,000, twice the planned size, because synthesis
-settings alone move the count by half. Sign-off allows the synthesized netlist 1.5 times
-that setting.
+The specification's ``cells`` setting is 46,000, twice the corrected planned size, because
+synthesis settings alone move the count by half. Sign-off allows the synthesized netlist 1.5
+times that setting.
 
 Floorplan
 ---------
@@ -321,6 +321,29 @@ Core width
   3,830 um height it is about 1,590 um wide. The width is recomputed from the cell area
   measured at the first global placement of the frozen netlist, and the die area then
   becomes a goal in the limits.
+
+  The frozen core is 1,509.72 x 3,813.44 um (5.757 mm2) and the die 1,529.96 x 3,835.20 um
+  (5.868 mm2). Utilization is given under two definitions, both measured by the floorplan
+  check (``scripts/check_floorplan.tcl``), on the stitched placement of the frozen netlist
+  (after global placement, repair and legalization) and on the routed block without its fill
+  cells (runs/, record 07):
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Definition
+       - Placed
+       - Routed
+     * - Standard cells, taps and macros over the core area (the specification's 45%)
+       - 45.5%
+       - 45.8%
+     * - Standard cells and taps over the core less the macros and their 2 um halos
+       - 10.0% (0.345 of 3.446 mm2)
+       - 10.4% (0.358 of 3.446 mm2)
+
+  The first figure is the one that the outline was set for. The macros take 2.28 of the
+  5.76 mm2, so the standard cells fill about a tenth of the area left to them. The column
+  sets the height and the macros most of the width, so the outline is kept.
 
 Macro column
   The macros are placed in R0 from south to north in the order below, with their east edges
@@ -382,10 +405,43 @@ Logic placement
 
 Pins
   ``core_obs`` is placed in bit order on met3 along the middle 800 um of the west edge
-  (y from about 1,515 to 2,315 um), with ``core_halt`` and ``core_trig`` beside it, at a
-  pitch of about 5 um. The AXI, interrupt, cross-trigger, clock, reset and scan ports are
-  placed on met2 along the south edge, west of the column. ``VPWR`` and ``VGND`` are the
-  met5 strap ends on the west and east edges.
+  (y from about 1,518 to 2,318 um), with ``core_halt`` and ``core_trig`` beside it, at a
+  pitch of 5 um. ``VPWR`` and ``VGND`` are the met5 strap ends on the west and east edges.
+  The other ports stand in groups, each spread evenly over its own span on a routing track.
+  Spans on the south edge are given in um from the die's west edge, and every one lies west
+  of the column, which starts at 806.6 um.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Group
+       - Ports, in order
+       - Edge, layer
+       - Span (um)
+     * - Clocks
+       - ``clk_core``, ``rst_core_n``, ``clk_cfg``, ``rst_cfg_n`` (north to south)
+       - West, met3
+       - y 1,497.3 to 1,512.5, just below ``core_obs[0]``
+     * - Scan
+       - ``scan_en``, ``scan_mode``, then ``scan_in[k]`` and ``scan_out[k]`` for k = 0 to 15
+       - South, met2
+       - x 30 to 400
+     * - Events
+       - ``xtrig_in``, ``xtrig_out``, ``irq``
+       - South, met2
+       - x 440 to 460
+     * - AXI
+       - AW, W, B, AR, R channels, each bus in bit order
+       - South, met2
+       - x 470 to 780
+
+  The AXI span is centred on the AXI flip-flops of the run-03 placement, which lay between
+  x 470 and 790 um, and the event pins sit beside it, next to their flip-flops at x 470 to
+  530 um. The scan chains are cut into strips by x and numbered from west to east when they
+  are stitched, so the scan ports follow the strips in chain order. The clock ports were put
+  beside the observation bus, where the DSP core's clock comes from, after both positions
+  were built to the end of the tree stage (runs/, record 06). The floorplan check holds every
+  port to its group's edge, layer, span and order.
 
 Routing
   Signals use met1 to met5, and the routing top layer is met5. The macros block met1 to
@@ -499,3 +555,15 @@ frozen table on the base routed database (ports, pins, outline, clock tree, logi
 3% goal. The macros' places and the supply wiring are not covered by that table, so a
 project script compares them with the base database. To keep the ECO small, the base flow
 repairs toward 12.02 ns wherever that costs no area.
+
+``make eco`` runs the rounds on the base routed database, which make rebuilds from the frozen
+RTL and scripts. Each round extracts the parasitics of its start at ss (maximum RC) and ff
+(minimum RC), reads the constraints with ``clk_core`` at 12.02 ns, and stops when the setup
+slack at ss and the hold slack at ss and ff all reach their repair margins (0 and 0.05 ns,
+the base flow's hold margin). Otherwise it repairs setup by sizing and then by sizing and
+buffers, and hold at the ends under the margin, with cell moves, rebuilt logic and buffer
+removal left out. Only the changed cells are legalized, the other cells being locked, and
+only their nets are routed again. Antennas are repaired and the rows filled again. At most
+three rounds repair, and the stage fails if timing still misses after them. No RTL or test
+patch is needed, since the function does not change. The rounds of the ECO revision are in
+runs/, record 08.

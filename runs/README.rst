@@ -68,3 +68,33 @@ otherwise. Before the clock tree, clocks are ideal.
      -
      -
      -
+   * - `06 <06-clock-ports.rst>`_
+     - d1a97ab
+     - clock tree, two clock port positions
+     - +2.382 (west), +2.405 (south)
+     - 0.00
+     - +0.306 (ss); +0.050 (ff, west), +0.052 (ff, south)
+     -
+     -
+     -
+     -
+   * - `07 <07-base-closure.rst>`_
+     - 22730f8
+     - sign-off of the base at 12.5 ns, SIGNOFF PASS
+     - +2.269
+     - 0.00
+     - +0.370 (ss), +0.043 (ff)
+     - 0
+     - 0
+     - 21,467 synthesized, 26,968 placed
+     - die 1,529.96 x 3,835.20 um, 45.8%
+   * - `08 <08-eco-rounds.rst>`_
+     - 22730f8
+     - two ECO rounds at 12.02 ns, sign-off of the ECO, SIGNOFF PASS
+     - +1.870
+     - 0.00
+     - +0.370 (ss), +0.060 (ff)
+     - 0
+     - 0
+     - 2 of 26,968 touched (0.007%)
+     - die 1,529.96 x 3,835.20 um, 45.8%
