@@ -27,7 +27,7 @@ called for, which were reviewed in the same way.
      - The ``clk_cfg`` period is twice the ``clk_core`` period in every constraint file,
        from one variable. The ECO sets 12.02 ns and 24.04 ns, and the budget table covers
        both revisions.
-     - ECO sign-off timing in both modes, and the early check on the ECO constraints
+     - ECO sign-off timing in both modes at 12.02 and 24.04 ns (runs/, record 08)
    * - R2
      - The throughput figure was taken over what the decoded ring buffer holds. The buffer
        spans 655 to 780 full-rate cycles, so a 10,000-cycle run reads about 0.07 even with
@@ -118,9 +118,10 @@ called for, which were reviewed in the same way.
      - The ECO's frozen table covered ports, pins, outline, clock tree and logic, but not the
        macros' places or the power grid, which the late change also freezes.
      - Minor
-     - A project script compares macro origins, orientations and supply wiring with the base
-       database as part of the ECO's sign-off.
-     - That script, shown to fail once on a moved macro
+     - ``scripts/eco_frozen.py`` compares macro origins, orientations and supply wiring with
+       the base database, run by ``make eco-check`` as part of ``make signoff``.
+     - ``make eco-check``, and ``make eco-check-broken``, in which the script fails on a copy
+       with one macro moved by one site and on one with a strap shifted (runs/, record 08)
    * - R12
      - The macro Liberty charges 13.8 pJ on each clock edge, so two ports on a free-running
        ``clk_core`` draw about 4.4 mW per macro, over the 2.5 mW that the IR analysis takes.
