@@ -11,3 +11,6 @@ set eco_repair_options [list -skip_remap -skip_cell_moves -skip_placing_again]
 
 # Pad only the ends that miss the hold margin in an ECO
 set eco_hold_options [list -hold_missed_only]
+
+# Repair setup in an ECO first by sizing alone
+set eco_sizing_options [list -sequence size]
