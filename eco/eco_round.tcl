@@ -183,7 +183,7 @@ remove_fillers
 global_route -start_incremental
 set frozen_moves [concat {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp} $eco_repair_options]
 if {[dict get $before setup] < $eco_setup_margin} {
-    repair_timing -setup -setup_margin $eco_setup_margin -sequence size {*}$frozen_moves
+    repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_sizing_options {*}$frozen_moves
     repair_timing -setup -setup_margin $eco_setup_margin {*}$frozen_moves
 }
 repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options {*}$frozen_moves

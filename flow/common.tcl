@@ -7,6 +7,7 @@ set cts_options {}
 set detailed_route_options {}
 set eco_repair_options {}
 set eco_hold_options {}
+set eco_sizing_options {}
 if {[info exists ::env(PNR_OPTIONS)]} {
     source $::env(PNR_OPTIONS)
 }
