@@ -98,3 +98,13 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 2 of 26,968 touched (0.007%)
      - die 1,529.96 x 3,835.20 um, 45.8%
+   * - `09 <09-release.rst>`_
+     - 59d216b
+     - release 1.0: make release from a clean checkout, SIGNOFF PASS on both revisions
+     - +2.269 (base), +1.870 (ECO)
+     - 0.00
+     - base +0.370 (ss), +0.043 (ff); ECO +0.370 (ss), +0.060 (ff)
+     - 0
+     - 0
+     - 21,467 synthesized; ECO touched 2 of 26,968
+     - die 1,529.96 x 3,835.20 um, 45.8%

@@ -14,7 +14,7 @@ database, at 83.2 MHz.
 ## Release 1.0
 
 Release 1.0 holds both revisions: the 80 MHz base and its 83.2 MHz ECO. The figures below
-come from commit RELEASE_COMMIT, where `make release` (the whole `make signoff` under
+come from commit 59d216b, where `make release` (the whole `make signoff` under
 sign-off's release bars) ran from a clean checkout and gave SIGNOFF PASS on `keighley_trc`
 and on `keighley_trc_eco`, with the project's own checks passing (run 09). The RTL is frozen
 at commit d6bac39, with die 1,529.96 x 3,835.20 um and core 1,509.72 x 3,813.44 um.
