@@ -7,7 +7,10 @@ design's own hazards. Each row below is a fault shown by a failing case, and the
 part of the plan (*keighley-trc plan*) or of the interface specification (*keighley-trc
 interface*). Rows R1 to R12 come from the review of the plan, rows S1 to S4 from a second
 reading of the plan, and rows T1 and T2 from changes to the specification that later runs
-called for, which were reviewed in the same way.
+called for, which were reviewed in the same way. Rows U1 to U5 are the findings on release 1.0
+behind release 1.1, and rows V1 to V12 come from the review of the plan's Clock trees,
+Decoupling cells and Spare cells sections, held before the first run of the 1.1 flow by
+reviewers given only the requirements and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +185,121 @@ called for, which were reviewed in the same way.
        power-up. After that, either domain may be reset alone.
      - Four-state reset check (``make xcheck``), whose three cases start with both resets
        overlapping
+   * - U1
+     - The trees were built with the tree builder's stock settings and a skew bound: 710
+       buffers in up to nine levels, 3.45 and 3.40 ns of mean insertion delay at ss, and
+       8.45 mW at the workload. A chip has to match that delay at every corner.
+     - Serious
+     - The trees are built to the plan's Clock trees section by the project's script
+       (``flow/clock_tree.tcl``): five stages from the port, bank gates at twig level and SRAM
+       gates at leaf level.
+     - ``make clock-report`` and sign-off's clocks and power checks (runs/, records 10 and 12)
+   * - U2
+     - The rows held fill cells only, so no charge stood near the cells within a cycle but
+       their own and the grid's.
+     - Moderate
+     - 750 pF of decap is placed before detailed routing by the plan's Decoupling cells
+       section, with 40% of every bin's free sites left as fill.
+     - ``make decap-report`` and sign-off's DRC, LVS and IR checks (runs/, records 11 and 12)
+   * - U3
+     - No spare cells stood in the rows, so a logic fix needed new masks from the cell layers
+       up.
+     - Moderate
+     - Spare clusters are placed by the plan's Spare cells section, and the floorplan and
+       scan-chain checks exempt exactly the tied and unloaded spares.
+     - ``make check-floorplan``, ``check-floorplan-broken`` and ``scan-check-broken``
+       (runs/, record 11)
+   * - U4
+     - The ECO's frozen table kept no placement, so sign-off did not hold the base cells in
+       place.
+     - Moderate
+     - The ECO's frozen table keeps ``placement``, with an exception for the decap cells that
+       the ECO takes out under new or resized cells.
+     - ECO sign-off, check frozen (runs/, record 12)
+   * - U5
+     - The base's last hold repair ran at global route on estimated parasitics, and sign-off
+       read +0.043 ns of hold at ff, under the flow's 0.05 ns margin.
+     - Moderate
+     - The route stage ends with repair rounds on parasitics extracted per corner, read ahead
+       of the constraints as sign-off reads them, with the 0.05 ns margin.
+     - Sign-off hold at ff, and ``make timing-compare`` (runs/, records 11 and 12)
+   * - V1
+     - The plan balanced the two trees only at their roots, while stage loads within its own
+       limits differ by about 0.47 ns between a light and a full path.
+     - Serious
+     - Every stage is sized toward its clock's mean after the tree is built. The skew left
+       after routing is listed in runs/, record 10, as a missed target.
+     - ``make clock-report``, sign-off's clocks check (runs/, record 10)
+   * - V2
+     - A bank gate of 32 registers over 450 um with several leaves is slower than a twig
+       buffer, so gated registers arrive late against the ungated AXI registers of
+       ``clk_cfg``.
+     - Serious
+     - Bank gates are sized to ``sdlclkp_4`` and their leaves may span 200 um. Gated leaves
+       still arrive latest, which is the main part of the skew left in ``clk_cfg``.
+     - ``make clock-report`` (runs/, record 10)
+   * - V3
+     - The estimate's sum and root geometry were wrong: 2.46 ns, not 2.3 ns, and a root net
+       spanning the column.
+     - Serious
+     - The trunks stand near the root, the estimate was redone (2.37 ns), and the built tree
+       is measured.
+     - ``make clock-report`` (runs/, record 10)
+   * - V4
+     - The slew at the SRAM and register clock pins was not shown against the 150 ps limit.
+     - Moderate
+     - The clock report gives the largest clock pin slew at each corner, and leaves above 12
+       registers keep ``clkbuf_16``. The first build failed sign-off's slew check at tt with a
+       ``clkbuf_2`` leaf, which the size rule now excludes.
+     - Sign-off's clocks check (runs/, records 10 and 12)
+   * - V5
+     - Hold at the SRAM inputs carries the skew between the SRAM gate and the lane
+       registers, which share only the branch.
+     - Moderate
+     - Hold is repaired with the 0.05 ns margin on extracted parasitics. The gates keep twigs
+       of their own, so the skew stays and costs hold buffers.
+     - Sign-off hold at ff (runs/, record 12)
+   * - V6
+     - The power estimate did not follow from the plan's own loads.
+     - Minor
+     - The estimate is redone from the switched capacitance of each clock, and the tree's
+       power is measured from sign-off's table.
+     - Sign-off's power check (runs/, record 12)
+   * - V7
+     - The ss to ff spread cannot be scaled from cell delay alone, since wire delay changes
+       less.
+     - Minor
+     - The insertion delays at ss, tt and ff are measured and given in the integration notes.
+     - ``make clock-report`` (runs/, record 12)
+   * - V8
+     - The decap size left out part of the charge at the edge (60% rather than half, and the
+       macros' own), which would give about 1,240 pF.
+     - Moderate
+     - None in this release. The block keeps 750 pF, because DRC and LVS time must stay
+       within 1.5 times that of release 1.0, and sign-off checks only the static drop. The
+       larger figure stays an open item.
+     - ``make decap-report``, sign-off's DRC and LVS times (runs/, record 12)
+   * - V9
+     - The ECO's 3% count and the frozen comparison did not say how decap counts.
+     - Serious
+     - Decap, fill and taps count on neither side of the 3%, and the frozen table lists the
+       decap names as its one exception.
+     - ECO sign-off, frozen and goals checks (runs/, record 12)
+   * - V10
+     - A 130 um grid leaves 8 um to the 100 um rule, and legalization can move a cluster.
+     - Serious
+     - The distance is measured after legalization, by the spare stage and by the floorplan
+       check on the stitched and routed layouts, and the stage stops above 100 um.
+     - ``make check-floorplan`` and ``check-floorplan-routed`` (runs/, record 11)
+   * - V11
+     - The exemption rule did not say which inputs count as tied, so a half-connected spare
+       could pass.
+     - Moderate
+     - A spare is exempt only if every input but its clock is on a tie cell's output and
+       every output is unloaded. The check fails on a spare with one input moved to a signal.
+     - ``make check-floorplan-broken`` and ``scan-check-broken`` (runs/, record 11)
+   * - V12
+     - Utilization did not say how decap and spares count.
+     - Moderate
+     - Both definitions leave decap and fill out and count spares and taps as cells.
+     - ``make check-floorplan-routed`` (runs/, record 12)

@@ -468,6 +468,229 @@ ends and loaded evenly drops I x R / 8, about 2 mV, and the met4 straps, vias an
 few millivolts. The drop is therefore about a tenth of the limit. The macros sit next to the
 east feed, which helps further.
 
+Clock trees
+-----------
+
+Release 1.0 built both trees with the tree builder's stock settings and a skew bound alone.
+Its trees had 710 buffers in up to nine levels, a mean insertion delay of 3.45 ns (``clk_core``)
+and 3.40 ns (``clk_cfg``) at ss, and drew 8.45 mW at the workload (runs/, record 09). Because
+the port budgets count from the mean arrival at the registers, the chip has to match that
+delay at every corner, and the spread of 2.2 ns between ss and ff is what its own tree must
+track. From release 1.1 the trees are built by the project's own script to the plan below.
+
+Sinks
+  The sinks, from the stitched placement of the frozen netlist, are listed below. The spare
+  flip-flops are those of *Spare cells*. The registers lie in a region of about 800 x 1,400 um
+  west of the column (x 10 to 800 um, y 1,080 to 2,500 um), in the channels between the
+  macros (read and write registers), and along a strip to the AXI pins at the south edge
+  (x 500 to 780 um).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Clock
+       - Registers on the root net
+       - Bank clock gates (registers behind them)
+       - SRAM clock gates
+     * - ``clk_core``
+       - 3,587, and about 60 spare flip-flops
+       - 1 (12 comparator registers)
+       - 16, one beside each ``clk0`` and ``clk1`` pin
+     * - ``clk_cfg``
+       - 283, and about 30 spare flip-flops
+       - 56 (32 registers each, over up to 450 um)
+       - none
+
+  The write gates stand west of each macro at x 793 um, and the read gates in the channel
+  above each macro at x 1,460 um. They span y 114 to 3,775 um, 3.7 mm of column.
+
+Structure
+  Every sink is reached through five stages from the port, so that gated and ungated
+  registers and the SRAM clock pins arrive together. A span is the longer side of a
+  cluster's bounding box.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Stage
+       - Cell
+       - Drives
+       - Limits
+     * - Root
+       - ``clkbuf_16`` at the clock port
+       - trunk buffers
+       - all of them
+     * - Trunk
+       - ``clkbuf_16``, drawn 80% of the way from its branches to the root
+       - branch buffers
+       - at most 3, within 1,500 um
+     * - Branch
+       - ``clkbuf_16``
+       - twig buffers and bank clock gates
+       - at most 6, within 600 um
+     * - Twig, or bank clock gate
+       - ``clkbuf_16``, or the gate as ``sdlclkp_4``
+       - leaf buffers, or SRAM clock gates
+       - at most 8 leaves within 500 um, or SRAM gates within 1,000 um
+     * - Leaf, or SRAM clock gate
+       - ``clkbuf_16`` above 12 registers, ``clkbuf_8`` below, or the gate itself
+       - registers, or one SRAM clock pin
+       - at most 20 registers within 150 um, or 200 um behind a bank gate
+
+  Each stage's loads are cut into clusters across the longer side of their bounding box, in
+  the ratio of the clusters needed on either side, until every cluster meets the stage's
+  count and span, and the stage's buffer is placed at the cluster's centroid. A stage with one
+  cluster still gets its buffer, so the depth stays five. A bank clock gate takes the place
+  of a twig buffer, so its registers are cut into leaves of their own and its subtree adds no
+  stage, and it is sized up to ``sdlclkp_4``, whose delay then comes close to a twig's. The
+  SRAM clock gates take the place of leaf buffers and stay in the 1.0 position beside their
+  pins, because a gate west of the column would put 650 um of wire on a ``clk1`` pin. They
+  lie 470 um apart along the column, so they get twigs of their own and leave the register
+  twigs short. Trunks stand near the root, so the root net stays short and each long way to
+  a distant group of branches is a net of its own. Spare flip-flops sit on the root net of
+  their clock before the tree is built and so join ungated leaves.
+
+Balance
+  The clusters differ in load, so the stages are sized after the tree is built, from the
+  trunks down: each buffer takes the size among ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``,
+  and each bank gate among ``sdlclkp_1`` to ``sdlclkp_4``, that brings the mean arrival of
+  the registers below it closest to the mean of its clock at ss, with wires estimated from
+  the placement. A leaf of more than 12 registers stays ``clkbuf_16`` and only a leaf of at
+  most 8 may take ``clkbuf_4``, which keeps the clock pin slew under 150 ps at tt. The
+  earlier tree is then delayed at its root by balance buffers while each brings the means at
+  least 10 ps closer, and the route stage sizes those buffers again on extracted wires, as in
+  1.0. Every tree cell, bank gate and SRAM gate is dont_touch, so timing repair keeps the
+  sizes.
+
+Estimate
+  At ss a ``clkbuf_16`` takes about 0.33 ns plus 0.7 ns for each pF of load, from the stage
+  delays of the 1.0 tree (0.41 to 0.54 ns). Clock wires on met3 to met5 are taken at
+  0.15 fF/um. A leaf carries 20 clock pins of about 1.7 fF and about 250 um of wire
+  (0.07 pF), a twig 8 leaf inputs and about 600 um (0.15 pF), a branch 6 twigs and 1,500 um
+  (0.27 pF), a trunk 3 branches and 2,000 um (0.33 pF), and the root up to four trunks close
+  by (0.1 pF).
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure
+       - Estimate
+       - Target
+       - Release 1.0
+     * - Mean insertion delay at ss, both clocks
+       - 0.07 (port) + 0.40 + 0.56 + 0.52 + 0.44 + 0.38 = 2.37 ns
+       - at most 2.5 ns
+       - 3.45 and 3.40 ns
+     * - Tree buffers
+       - about 290 leaves, 45 twigs, 25 branches, 8 trunks and 2 roots, about 370
+       - at most 450
+       - 710
+     * - Tree power at the workload
+       - 6.0 to 7.0 mW
+       - at most 6.5 mW
+       - 8.45 mW
+     * - Skew within each clock at ss
+       - about 0.3 ns before routing
+       - no worse than 0.315 ns
+       - 0.315 ns
+     * - Mean arrivals of the two trees
+       - within 0.1 ns at every corner
+       - within 0.1 ns
+       - within 0.07 ns
+     * - Hold buffers
+       - under 270
+       - at most 270
+       - 270
+
+  Power is the switched capacitance of each clock at its rate: at 1.8 V and 80 MHz,
+  ``clk_core`` switches about 6.2 pF of clock pins, 3 pF of leaf and twig wire and 4 pF of
+  buffer inputs and upper wire, about 3.6 mW, and ``clk_cfg`` runs at 40 MHz with most of its
+  registers behind gates that are closed in the workload. The buffers' internal power adds
+  1.5 to 2.5 mW, so the target is near the estimate. Both trees have the same stages, so the
+  balance buffers at the roots only trim the difference.
+
+  A probe of the stock builder on the 1.0 stitched placement, with the SRAM gates left out,
+  gave mean insertion delays of 2.6 to 4.8 ns at ss with wires estimated from the placement.
+  Its top levels drove one or two buffers each over the whole span of the sinks, and its bank
+  clock gates fed two more levels of their own. None of its settings for cluster size, cluster
+  span and buffer distance reached the target, so the project's script builds the trees.
+
+Timing around the tree
+  The SRAM read data leaves the macro after the falling edge, so the read path has half a
+  period, 5.64 ns at 12.02 ns (5.875 ns at 12.5 ns), against an access of 0.58 ns with its
+  derate. With the SRAM pins balanced to the registers that budget is kept. Hold at the SRAM
+  inputs is a register-to-pin path that shares only the branch or trunk with the SRAM gate,
+  so the skew between them falls on it, and the flow repairs it with the 0.05 ns margin on
+  extracted parasitics. Ports are timed from the mean arrival, and sign-off holds every
+  register on a port path within 500 ps of the mean (the block has macros), which the skew
+  target keeps well inside. The tree is frozen in the ECO, so what the base leaves stands at
+  12.02 ns. A buffer stage is about 2.7 times slower at ss than at ff, but the wire delay
+  changes far less, so the ff insertion delay and the spread from ss to ff that a chip-level
+  tree must track are measured, not scaled, and given in *keighley-trc integration*.
+
+Decoupling cells
+----------------
+
+The rows hold no decoupling cells in release 1.0, so the only charge near the cells within a
+cycle is the cells' own and that of the grid. From release 1.1 decap cells are placed after
+global routing and before detailed routing.
+
+Size
+  Sign-off's power check gives 38.4 mW for the standard cells at the workload, about 150 pF
+  switched per cycle at 1.8 V and 80 MHz, or 270 pC. The clock tree and the flip-flops are 60%
+  of that power, and they switch within about a nanosecond of the clock edge, before the grid
+  can deliver charge from the supply pins. If half the charge of a cycle is drawn in that
+  nanosecond and the local droop is held to 10% of the supply, the decap must hold
+  0.5 x 150 pF x 1.8 V / 0.18 V = 750 pF. Each cell's capacitance is its gate area (poly over
+  diffusion in the kit's layout) times 8.32 fF/um2, the oxide capacitance of the 4.148 nm
+  gate oxide of the 1.8 V devices: 55.9 fF for ``decap_12``, 34.1 for ``decap_8``, 23.3 for
+  ``decap_6``, 12.4 for ``decap_4`` and 7.0 for ``decap_3``. 750 pF is about 13,400
+  ``decap_12``, or 0.20 mm2.
+
+Placement
+  The rows are cut into bins of 50 x 50 um. The capacitance is shared among the bins in
+  proportion to their standard-cell area, which stands in for the charge switched there,
+  and the free sites within 10 um of every non-leaf clock buffer and of every SRAM clock gate
+  take decap first. No bin takes decap on more than 60% of the sites that its cells leave
+  free, so at least 40% of the free sites in every bin, the channels included, stay plain fill
+  for later ECO cells. Cells are named ``decap_*`` so that the ECO can find them.
+
+Cost
+  The kit's Liberty gives each decap cell 3.0 to 3.8 pW of leakage at ss and 3.2 pW at tt, so
+  13,400 cells add about 50 nW. That figure leaves out the gate-oxide leakage, which the
+  Liberty does not model. The decap adds devices but no nets, so DRC and LVS take somewhat
+  longer, and both must stay within 1.5 times the run times of release 1.0 (1,301 s and
+  775 s). The utilization figures leave decap and fill out.
+
+Spare cells
+-----------
+
+Clusters of spare cells let a metal-only change build a small fix. Each cluster holds one of
+each of ``nand2_2``, ``nor2_2``, ``inv_2``, ``buf_2``, ``mux2_1``, ``and2_2``, ``or2_2`` and a
+scan flip-flop with reset (``sdfrtp_1``), and a ``conb_1`` tie cell. The spares are named
+``spare_cNNN_KIND`` (for example ``spare_c007_mux2``) and the tie ``spare_tie_cNNN``, so that a
+later change finds them by pattern.
+
+Every input of a combinational spare is tied low. The flip-flop has D, SCD and SCE tied low,
+RESET_B tied high and Q unloaded. It is clocked by the clock of the registers around it and
+joins their leaf, and it is on no scan chain. It is not marked dont_touch, because the tree
+builder and the repair steps would then skip its clock pin, and the combinational spares and
+tie cells are.
+
+The clusters sit at the centres of the squares of a 130 um grid, anchored at the core's
+lower-left corner, that hold at least one register, so that every register lies within
+92 um of a cluster (the rule is 100 um). The register map of the 1.0 placement gives 93 such
+squares, more than the 60 to 80 of a count over the main region alone, because the channels
+between the macros hold registers too. 93 clusters of nine cells are 837 cells, about 3% of
+the 27,000 placed cells, and add about 7,400 um2. The clusters are placed after the chains
+are stitched and before the trees are built, and only the new cells are legalized.
+
+The floorplan check and the scan-chain check exempt exactly the cells that match
+``spare_c*`` with every data input tied and the output unloaded. The floorplan check also
+counts the clusters, holds each to the full mix within 20 um, and holds every register to the
+100 um rule. Both checks are seen to fail on a broken copy, one with a cluster removed and one
+with a spare input untied.
+
 Timing budgets
 --------------
 
