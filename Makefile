@@ -101,7 +101,7 @@ build/place/$(DESIGN).png: build/place/$(DESIGN).def flow/picture.tcl
 # Stitch the scan chains by place
 stitch: build/stitch/$(DESIGN).def
 
-build/stitch/stamp: build/place/$(DESIGN).def flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+build/stitch/stamp: build/place/$(DESIGN).def flow/scan_stitch.tcl flow/spares.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 build/stitch/$(DESIGN).def: build/stitch/stamp
@@ -110,7 +110,7 @@ build/stitch/$(DESIGN).def: build/stitch/stamp
 # Build the clock trees and repair setup and hold at both corners
 cts: build/cts/$(DESIGN).def
 
-build/cts/stamp: build/stitch/$(DESIGN).def flow/cts.tcl $(FLOW_COMMON) FORCE
+build/cts/stamp: build/stitch/$(DESIGN).def flow/cts.tcl flow/clock_tree.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 build/cts/$(DESIGN).def: build/cts/stamp
@@ -119,20 +119,52 @@ build/cts/$(DESIGN).def: build/cts/stamp
 # Route globally, repair timing and antennas on the global routes
 grt: build/grt/$(DESIGN).def
 
-build/grt/stamp: build/cts/$(DESIGN).def flow/global_route.tcl $(FLOW_COMMON) FORCE
+build/grt/stamp: build/cts/$(DESIGN).def flow/global_route.tcl flow/decap.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 build/grt/$(DESIGN).def: build/grt/stamp
 	$(call run_stage,grt,$(PINNED) $(PNR) flow/global_route.tcl)
 
-# Route in detail and fill the rows
+# Repair rounds on parasitics extracted afresh from the DEF that each round starts from:
+# $(call repair_rounds,FOLDER,START_DATABASE,START_DEF,CLOCK_PERIOD,ROUNDS,RESULT)
+# The rounds end once one finds nothing to repair; after the last repair one more round only times the result.
+define repair_rounds
+	@rm -rf $(1)/round* $(1)/rounds.txt; mkdir -p $(1)
+	@start_def=$(3); \
+	for round in $$(seq 1 $$(( $(5) + 1 ))); do \
+		echo "$(1): round $$round started from $$start_def"; start=$$(date +%s); \
+		EXTRACT_DEF=$$start_def EXTRACT_PREFIX=$(1)/round$$round/start_ EXTRACT_CORNERS="slow fast" \
+			$(PINNED) $(OPENROAD) flow/extract.tcl > $(1)/extract$$round.log 2>&1 || \
+			{ tail -20 $(1)/extract$$round.log; echo "$(1): extraction for round $$round failed"; exit 1; }; \
+		repair=1; if [ $$round -gt $(5) ]; then repair=0; fi; \
+		ECO_DIR=$(1) ECO_START_DB=$(2) ECO_CORE_PERIOD=$(4) ECO_ROUND=$$round ECO_REPAIR=$$repair \
+			$(PINNED) $(PNR) eco/eco_round.tcl > $(1)/round$$round.log 2>&1 || \
+			{ tail -20 $(1)/round$$round.log; echo "$(1): round $$round failed, log in $(1)/round$$round.log"; exit 1; }; \
+		grep "^eco round $$round:" $(1)/round$$round.log; \
+		echo "$(1): round $$round done in $$(( $$(date +%s) - start )) s"; \
+		status=$$(cat $(1)/round$$round/status); \
+		if [ "$$status" != repaired ]; then break; fi; \
+		start_def=$(1)/round$$round/$(DESIGN).def; \
+	done; \
+	if [ "$$status" = missed ]; then echo "$(1): timing still missed after $(5) rounds of repair"; exit 1; fi; \
+	if [ "$$status" = margin ]; then echo "$(1): every slack is positive, but some lie inside the repair margin"; fi; \
+	for kind in odb v def; do cp $(1)/round$$round/$(DESIGN).$$kind $(6).$$kind || exit 1; done; \
+	echo "$(1): round $$round written to $(6).odb, .def and .v"
+endef
+
+# Route in detail and fill the rows, then repair timing on extracted parasitics
+# The repair is an ECO round at the base clock: it holds the flow's hold margin on the parasitics that
+# sign-off extracts, which the global routes only estimate.
+BASE_CORE_PERIOD := 12.5
 route: build/route/$(DESIGN).def
 
-build/route/stamp: build/grt/$(DESIGN).def flow/route.tcl $(FLOW_COMMON) FORCE
-	$(call stamp)
+build/route/stamp: build/grt/$(DESIGN).def flow/route.tcl flow/extract.tcl eco/eco_round.tcl eco/settings.tcl \
+	$(FLOW_COMMON) FORCE
+	$(call stamp,$(BASE_CORE_PERIOD))
 
 build/route/$(DESIGN).def: build/route/stamp
 	$(call run_stage,route,$(PINNED) $(PNR) flow/route.tcl)
+	$(call repair_rounds,build/route/repair,build/route/routed.odb,build/route/routed.def,$(BASE_CORE_PERIOD),$(ECO_MAX_ROUNDS),build/route/$(DESIGN))
 
 build/route/$(DESIGN).v: build/route/$(DESIGN).def
 
@@ -182,7 +214,7 @@ check-floorplan: build/stitch/$(DESIGN).def
 check-floorplan-routed: build/route/$(DESIGN).def
 	CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl
 
-FLOORPLAN_FAULTS := sram pin
+FLOORPLAN_FAULTS := sram pin cluster spare_input
 
 check-floorplan-broken: build/stitch/$(DESIGN).def
 	@mkdir -p build/check
@@ -230,7 +262,7 @@ CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v
 SRAM_MODEL := model/sky130_sram_2kbyte_1rw1r_32x512_8.v
 XCHECK_CASES := together core_first cfg_first
 
-.PHONY: xcheck scan-shift
+.PHONY: xcheck scan-shift scan-check-broken decap-report timing-compare
 
 xcheck: $(RTL_FILES) tb/reset_xcheck_tb.sv
 	@mkdir -p build/xcheck
@@ -258,12 +290,41 @@ scan-shift: $(SCAN_NETLIST) scripts/scan_chains.py
 	echo "scan-shift: simulation ended with exit $$status in $$(( $$(date +%s) - start )) s, log in build/scan_shift/scan_shift.log"; \
 	exit $$status
 
+# See the chain trace fail on a netlist whose spare flop takes a signal
+scan-check-broken: $(SCAN_NETLIST) scripts/scan_chains.py scripts/break_netlist.py
+	@mkdir -p build/scan_shift
+	python3 scripts/break_netlist.py $(SCAN_NETLIST) build/scan_shift/broken.v
+	@if python3 scripts/scan_chains.py build/scan_shift/broken.v --top $(DESIGN) --cells $(CELL_PORTS) --cells $(SRAM_MODEL) \
+		--clock clk_core --clock clk_cfg $(foreach pattern,$(SCAN_OFF_CHAIN),--off-chain '$(pattern)') \
+		> build/scan_shift/broken.log 2>&1; then \
+		echo "scan-check-broken: the trace passed a netlist with an untied spare flop"; exit 1; \
+	fi; \
+	grep "scan_chains: FAULT spare_" build/scan_shift/broken.log || { tail -5 build/scan_shift/broken.log; exit 1; }; \
+	echo "scan-check-broken: the trace failed on the netlist with an untied spare flop, as it must"
+
+# Report the decap of the routed block, draw where it lies, and see the report fail on a master without a value
+decap-report: build/route/$(DESIGN).def scripts/decap_report.py flow/settings.tcl flow/picture.tcl
+	@mkdir -p build/check
+	python3 scripts/decap_report.py $< --out build/check/decap.txt
+	PICTURE_DEF=$< PICTURE_FILE=build/check/decap.png PICTURE_HIGHLIGHT='decap_*' QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) flow/picture.tcl
+	sed '/__decap_12 /d' flow/settings.tcl > build/check/settings_without_decap_12.tcl
+	@if python3 scripts/decap_report.py $< --settings build/check/settings_without_decap_12.tcl > build/check/decap_broken.log 2>&1; then \
+		echo "decap-report: the report passed a decap master without a capacitance"; exit 1; \
+	fi; \
+	grep FAIL build/check/decap_broken.log; echo "decap-report: the report failed on a master without a capacitance, as it must"
+
+# Compare the router's worst slack at every mode and corner with sign-off's, on sign-off's parasitics
+timing-compare: build/route/$(DESIGN).def scripts/timing_compare.py scripts/timing_compare.tcl $(FLOW_COMMON)
+	python3 scripts/timing_compare.py --command "$(PINNED) $(PNR)" --def $< \
+		--signoff build/signoff/$(DESIGN) --out build/timing_compare
+
 # Build both revisions to GDS and their views from a clean checkout, run the project's own checks, sign
 # each revision off, and gather the hand-off views of both
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-broken clock-report scan-shift xcheck \
-	eco-check eco-check-broken
+OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-broken clock-report scan-shift scan-check-broken \
+	decap-report xcheck eco-check eco-check-broken
 
 signoff: gds views eco $(OWN_CHECKS)
 	$(MAKE) scan-shift SCAN_NETLIST=build/eco/$(DESIGN).v
@@ -304,30 +365,8 @@ eco: build/eco/$(DESIGN).def build/eco/$(DESIGN).gds build/eco/views/$(DESIGN).l
 build/eco/stamp: $(ECO_BASE_DEF) eco/eco_round.tcl flow/extract.tcl eco/settings.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
 
-# Each round is timed on parasitics extracted afresh from the DEF that it starts from. The rounds end once
-# one finds nothing to repair; after the last repair one more round only times the result.
 build/eco/$(DESIGN).def: build/eco/stamp
-	@rm -rf build/eco/round* build/eco/rounds.txt
-	@start_def=$(ECO_BASE_DEF); \
-	for round in $$(seq 1 $$(( $(ECO_MAX_ROUNDS) + 1 ))); do \
-		echo "eco: round $$round started from $$start_def"; start=$$(date +%s); \
-		EXTRACT_DEF=$$start_def EXTRACT_PREFIX=build/eco/round$$round/start_ EXTRACT_CORNERS="slow fast" \
-			$(PINNED) $(OPENROAD) flow/extract.tcl \
-			> build/eco/extract$$round.log 2>&1 || \
-			{ tail -20 build/eco/extract$$round.log; echo "eco: extraction for round $$round failed"; exit 1; }; \
-		repair=1; if [ $$round -gt $(ECO_MAX_ROUNDS) ]; then repair=0; fi; \
-		ECO_ROUND=$$round ECO_REPAIR=$$repair $(PINNED) $(PNR) eco/eco_round.tcl > build/eco/round$$round.log 2>&1 || \
-			{ tail -20 build/eco/round$$round.log; echo "eco: round $$round failed, log in build/eco/round$$round.log"; exit 1; }; \
-		grep "^eco round $$round:" build/eco/round$$round.log; \
-		echo "eco: round $$round done in $$(( $$(date +%s) - start )) s"; \
-		status=$$(cat build/eco/round$$round/status); \
-		if [ "$$status" != repaired ]; then break; fi; \
-		start_def=build/eco/round$$round/$(DESIGN).def; \
-	done; \
-	if [ "$$status" = missed ]; then echo "eco: timing still missed after $(ECO_MAX_ROUNDS) rounds of repair"; exit 1; fi; \
-	if [ "$$status" = margin ]; then echo "eco: every slack is positive, but some lie inside the repair margin"; fi; \
-	for kind in odb v def; do cp build/eco/round$$round/$(DESIGN).$$kind build/eco/$(DESIGN).$$kind || exit 1; done; \
-	echo "eco: round $$round written to build/eco/$(DESIGN).odb, .def and .v"
+	$(call repair_rounds,build/eco,build/route/$(DESIGN).odb,$(ECO_BASE_DEF),$(ECO_CORE_PERIOD),$(ECO_MAX_ROUNDS),build/eco/$(DESIGN))
 
 build/eco/$(DESIGN).odb build/eco/$(DESIGN).v: build/eco/$(DESIGN).def
 

@@ -14,6 +14,7 @@ set_thread_count $eco_threads
 # Start from the routed database, or from the round before
 if {$round == 1} {
     set start_db build/route/$design_name.odb
+    if {[info exists ::env(ECO_START_DB)]} { set start_db $::env(ECO_START_DB) }
 } else {
     set start_db $eco_dir/round[expr {$round - 1}]/$design_name.odb
 }
@@ -26,11 +27,17 @@ stage_banner "eco round $round: started from $start_db"
 proc write_design {} {
     write_db $::stage_dir/$::design_name.odb
     write_def $::stage_dir/$::design_name.def
-    write_verilog -remove_cells [concat [list $::tap_cell] $::fill_cells] $::stage_dir/$::design_name.v
+    write_verilog -remove_cells [concat [list $::tap_cell] $::fill_cells [dict keys $::decap_cells]] $::stage_dir/$::design_name.v
 }
 write_design
 
-# Read the constraints at the ECO clock
+# Read the parasitics of the start, extracted as sign-off extracts them, and then the constraints at the
+# round's clock
+# The parasitics come first, as in sign-off, because the constraints pick the register of mean clock
+# arrival as the port reference, and that choice follows the wire delays loaded.
+foreach corner {slow fast} {
+    read_spef -corner $corner $stage_dir/start_$corner.spef
+}
 set ::env(CLK_CORE_PERIOD) $eco_core_period
 set ::clock_tree_built 1
 read_constraints
@@ -38,11 +45,6 @@ free_scan_enable
 set_corner_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# Read the parasitics of the start, extracted as sign-off extracts them
-foreach corner {slow fast} {
-    read_spef -corner $corner $stage_dir/start_$corner.spef
-}
 
 # Take the figures that decide a round, each at its own corner
 proc eco_figures {} {
@@ -106,7 +108,7 @@ proc changed_instances {} {
     set changes {added {} resized {} moved {}}
     foreach inst [$::block getInsts] {
         set master [[$inst getMaster] getName]
-        if {[string match sky130_fd_sc_hd__fill_* $master]} continue
+        if {[string match sky130_fd_sc_hd__fill_* $master] || [dict exists $::decap_cells $master]} continue
         set name [$inst getName]
         if {![dict exists $::placed_before $name]} {
             dict lappend changes added $inst
@@ -122,9 +124,34 @@ proc changed_instances {} {
     return $changes
 }
 
+# Take out the decap under the cells that the repair added or resized, since they go where the repair put them
+proc clear_decap {} {
+    set boxes {}
+    foreach inst [concat [dict get [changed_instances] added] [dict get [changed_instances] resized]] {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set removed 0
+    foreach inst [$::block getInsts] {
+        if {![dict exists $::decap_cells [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        foreach other $boxes {
+            lassign $other x0 y0 x1 y1
+            if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                odb::dbInst_destroy $inst
+                incr removed
+                break
+            }
+        }
+    }
+    incr ::decap_removed $removed
+}
+set decap_removed 0
+
 # Legalize only the cells that the repair added or changed
 # Every other movable cell is locked for the legalizer, so that none of them moves to make room.
 proc legalize_changed {} {
+    clear_decap
     set free {}
     foreach inst [concat {*}[dict values [changed_instances]]] {
         dict set free $inst 1
@@ -224,7 +251,8 @@ set changes [changed_instances]
 set counts [lmap kind {added resized moved} { llength [dict get $changes $kind] }]
 set removed 0
 dict for {name entry} $placed_before {
-    if {![string match sky130_fd_sc_hd__fill_* [lindex $entry 0]] && [$block findInst $name] eq "NULL"} {
+    if {![string match sky130_fd_sc_hd__fill_* [lindex $entry 0]] && ![dict exists $decap_cells [lindex $entry 0]] &&
+        [$block findInst $name] eq "NULL"} {
         incr removed
     }
 }
@@ -232,5 +260,5 @@ dict for {name entry} $placed_before {
 # Write the repaired database, which the next round times on fresh parasitics
 write_design
 lassign $counts added resized moved
-finish_round repaired [format "repaired, %d added, %d removed, %d resized, %d moved; start %s" \
-    $added $removed $resized $moved [figure_text $before]]
+finish_round repaired [format "repaired, %d added, %d removed, %d resized, %d moved, %d decap cells cleared; start %s" \
+    $added $removed $resized $moved $decap_removed [figure_text $before]]

@@ -3,7 +3,6 @@
 set sdc_file constraints/keighley_trc.sdc
 
 # Take the place-and-route tool's own options from the file that the make include names
-set cts_options {}
 set detailed_route_options {}
 set eco_repair_options {}
 set eco_hold_options {}

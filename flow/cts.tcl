@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+source flow/clock_tree.tcl
 set stage_dir build/cts
 set report_dir $stage_dir/reports
 file mkdir $report_dir
@@ -83,22 +84,23 @@ foreach gate [lsort -unique [dict values $pin_gates]] {
 }
 stage_banner "cts: [llength [lsort -unique [dict values $pin_gates]]] clock gates beside the SRAM clock pins"
 
-# Take the SRAM clock pins off their gates while the trees are built
-# The tree builder would put the macros on a tree of their own and clock them apart from the registers;
-# each gate stays a sink of the register tree and drives its pin again afterwards.
-set sram_pins {}
-foreach iterm [dict keys $pin_gates] {
-    lappend sram_pins $iterm [$iterm getNet]
-    $iterm disconnect
-}
-
 # Build both trees
-estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$cts_options
+set clock_tree_cells {}
+set clock_bank_gates {}
+set sram_gates [lsort -unique [dict values $pin_gates]]
+foreach clock {clk_core clk_cfg} {
+    build_clock_tree $clock $sram_gates
+}
+detailed_placement
+check_placement
 
-# Hang the SRAM clock pins on their gates again
-foreach {iterm net} $sram_pins {
-    $iterm connect $net
+# Size the tree toward each clock's mean arrival
+set ::clock_tree_built 1
+read_constraints
+free_scan_enable
+estimate_parasitics -placement
+foreach clock {clk_core clk_cfg} {
+    balance_tree $clock
 }
 
 # Put a buffer between a clock port and its tree
@@ -142,7 +144,7 @@ for {set stage 1} {$stage <= $clock_balance_stages} {incr stage} {
         estimate_parasitics -placement
         set trial_gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
         remove_balance_buffer [sta::sta_to_db_inst $buffer]
-        if {abs($trial_gap) < abs($best_gap)} {
+        if {abs($trial_gap) < abs($best_gap) - $clock_balance_step} {
             set best_cell $cell
             set best_gap $trial_gap
         }
@@ -156,9 +158,12 @@ for {set stage 1} {$stage <= $clock_balance_stages} {incr stage} {
 }
 estimate_parasitics -placement
 
-# Keep the balance buffers from timing repair
+# Keep the trees and the balance buffers from timing repair
 foreach buffer $balance_buffers {
     set_dont_touch $buffer
+}
+foreach inst [concat {*}[dict values $clock_tree_cells] {*}[dict values $clock_bank_gates] $sram_gates] {
+    set_dont_touch [get_cells [$inst getName]]
 }
 report_clock_skew > $report_dir/skew_before_repair.rpt
 report_clock_latency > $report_dir/latency_before_repair.rpt

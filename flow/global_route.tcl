@@ -57,6 +57,10 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 report_corners $report_dir/summary.txt
 
+# Put decap into the free sites before detailed routing
+source flow/decap.tcl
+check_placement
+
 # Write the database and the DEF
 write_db $stage_dir/$design_name.odb
 write_def $stage_dir/$design_name.def

@@ -68,8 +68,7 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# Write the database, the DEF and the netlist
-write_db $stage_dir/$design_name.odb
-write_def $stage_dir/$design_name.def
-write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $stage_dir/$design_name.v
-stage_banner "routed design written to $stage_dir/$design_name.odb, .def and .v"
+# Write the database and the DEF for the repair on extracted parasitics
+write_db $stage_dir/routed.odb
+write_def $stage_dir/routed.def
+stage_banner "routed design written to $stage_dir/routed.odb and .def"

@@ -235,6 +235,8 @@ check_placement
 global_connect
 check_supplies
 
+source flow/spares.tcl
+
 # Write the database, the DEF and the netlist
 write_db $stage_dir/$design_name.odb
 write_def $stage_dir/$design_name.def

@@ -139,14 +139,68 @@ set pin_buffer_cell sky130_fd_sc_hd__buf_4
 set pin_buffer_gap 3.0
 set column_strip 30.0
 
-# Clock tree
-set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_max_skew 0.15
+# Clock tree: five stages from the port, each stage's loads cut into clusters of at most a count
+# within a span in um (keighley-trc plan, Clock trees)
+set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_small_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_leaf_small 12
+set clock_buffer_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Leaves drive registers, whose clock pins must see at most 150 ps of slew at tt: a leaf of more than
+# clock_leaf_small registers stays the largest buffer, and only one of at most clock_leaf_small_load
+# registers may take the smallest size
+set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_leaf_small_load 8
+set clock_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set clock_leaf_limit 20
+set clock_leaf_span 150.0
+set clock_gated_leaf_span 200.0
+set clock_twig_limit 8
+set clock_twig_span 500.0
+set clock_sram_twig_span 1000.0
+set clock_branch_limit 6
+set clock_branch_span 600.0
+set clock_trunk_limit 3
+set clock_trunk_span 1500.0
+set clock_trunk_pull 0.8
 set clock_gate_gap 3.0
+# Bank clock gates stand in for twig buffers, so they take the strongest size
+set clock_bank_gate sky130_fd_sc_hd__sdlclkp_4
 set clock_balance_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set clock_balance_stages 12
+# A balance buffer must bring the trees at least this much closer, in ns, or the balancing stops
+set clock_balance_step 0.01
 
 # Timing repair after the tree
 set setup_margin 0.0
 set hold_margin 0.05
+
+# Spare cells for metal-only changes
+# Clusters sit at the centres of the squares of this grid that hold registers, so that every register lies
+# within half a diagonal (92 um) of one, inside the 100 um of the plan's rule.
+set spare_pitch 130.0
+set spare_reach 100.0
+set spare_span 20.0
+set spare_mix {
+    nand2 sky130_fd_sc_hd__nand2_2
+    nor2  sky130_fd_sc_hd__nor2_2
+    inv   sky130_fd_sc_hd__inv_2
+    buf   sky130_fd_sc_hd__buf_2
+    mux2  sky130_fd_sc_hd__mux2_1
+    and2  sky130_fd_sc_hd__and2_2
+    or2   sky130_fd_sc_hd__or2_2
+    flop  sky130_fd_sc_hd__sdfrtp_1
+}
+set spare_pattern spare_c*
+
+# Decoupling cells, with the gate capacitance of each from its layout (keighley-trc plan, Decoupling cells)
+# The smaller masters are left out: they add cells, and so DRC and LVS time, for little capacitance.
+set decap_cells {
+    sky130_fd_sc_hd__decap_12 55.9
+    sky130_fd_sc_hd__decap_8  34.1
+    sky130_fd_sc_hd__decap_6  23.3
+}
+set decap_target_pf 750.0
+set decap_bin 50.0
+set decap_free_share 0.4
+set decap_clock_reach 10.0
+set decap_prefix decap_

@@ -25,7 +25,7 @@ read_constraints
 
 # Write the abstract, the netlist and the constraints
 write_abstract_lef -bloat_occupied_layers $stage_dir/$design_name.lef
-write_verilog -remove_cells [concat [list $tap_cell] $fill_cells] $stage_dir/$design_name.v
+write_verilog -remove_cells [concat [list $tap_cell] $fill_cells [dict keys $decap_cells]] $stage_dir/$design_name.v
 write_sdc $stage_dir/$design_name.sdc
 
 # Report the slack on the parasitics of each corner, extracted beforehand by flow/extract.tcl

@@ -47,11 +47,11 @@ proc source_net {net} {
 expect {$signal_layers eq "met1-met5"} "signals route on met1 to met5 ($signal_layers)"
 expect {$clock_layers eq "met3-met5"} "clocks route on met3 to met5 ($clock_layers)"
 
-# Check the utilization of cells, taps and macros over the core
+# Check the utilization of cells, taps and macros over the core, with fill and decap left out
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master getName] in $fill_cells} continue
+    if {[$master getName] in $fill_cells || [dict exists $decap_cells [$master getName]]} continue
     set used [expr {$used + [$master getWidth] * double([$master getHeight])}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
@@ -284,6 +284,111 @@ foreach bterm [$block getBTerms] {
 }
 expect {[llength $misplaced] == 0} "every signal pin in a group, supply pins at the $strap_layer_horizontal strap ends [lsort -unique $misplaced]"
 
+# Find the spare cells: a name that matches the pattern, every data input on a tie cell and every output unloaded.
+# A cell that matches the name alone is held to the rules of a working cell.
+proc tied {net} {
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::tie_cell} { return 1 }
+    }
+    return 0
+}
+set spares {}
+set false_spares {}
+foreach inst [$block getInsts] {
+    if {![string match $spare_pattern [$inst getName]]} continue
+    set idle 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal]} {
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set idle 0 }
+        } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK" && ![tied $net]} {
+            set idle 0
+        }
+    }
+    if {$idle} {
+        dict set spares $inst 1
+    } else {
+        lappend false_spares [$inst getName]
+    }
+}
+expect {[llength $false_spares] == 0} \
+    "[dict size $spares] spare cells tied and unloaded, [llength $false_spares] more match $spare_pattern but drive or take a signal [lrange $false_spares 0 2]"
+
+# Check that each cluster holds the whole mix within its span of the centroid
+set clusters {}
+foreach inst [dict keys $spares] {
+    set box [$inst getBBox]
+    if {![regexp {^spare_(c[0-9]+)_(.+)$} [$inst getName] -> cluster kind]} {
+        set cluster [$inst getName]
+        set kind ""
+    }
+    dict lappend clusters $cluster [list $kind [[$inst getMaster] getName] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set centroids {}
+set short {}
+set widest 0.0
+dict for {cluster cells} $clusters {
+    set cx [expr {[tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 2 }]] / [llength $cells]}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap cell $cells { lindex $cell 3 }]] / [llength $cells]}]
+    set found {}
+    set spread 0.0
+    foreach cell $cells {
+        lassign $cell kind master x y
+        dict lappend found $kind $master
+        set spread [expr {max($spread, hypot($x - $cx, $y - $cy) / $dbu)}]
+    }
+    set missing [lmap {kind master} $spare_mix {
+        if {[dict exists $found $kind] && [dict get $found $kind] eq [list $master]} continue
+        set kind
+    }]
+    if {[llength $missing] || [dict size $found] != [llength $spare_mix] / 2 || $spread > $spare_span} {
+        lappend short [format "%s (%s cells, %.1f um%s)" $cluster [llength $cells] $spread [expr {[llength $missing] ? ", no $missing" : ""}]]
+    }
+    set widest [expr {max($widest, $spread)}]
+    lappend centroids $cx $cy
+}
+expect {[dict size $clusters] > 0 && [llength $short] == 0} [format "%d spare clusters, %d holding the %d kinds of the mix within %.0f um of the centroid (widest %.1f um) %s" \
+    [dict size $clusters] [expr {[dict size $clusters] - [llength $short]}] [expr {[llength $spare_mix] / 2}] $spare_span $widest [lrange $short 0 2]]
+
+# Check that every register lies within reach of a cluster
+set worst 0.0
+set farthest ""
+set registers 0
+foreach cell [all_registers -edge_triggered -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[[$inst getMaster] isBlock] || [dict exists $spares $inst]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set nearest Inf
+    foreach {cx cy} $centroids {
+        set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    if {$nearest >= $worst} {
+        set worst $nearest
+        set farthest [$inst getName]
+    }
+    incr registers
+}
+set worst [expr {$worst / $dbu}]
+expect {$registers > 0 && $worst <= $spare_reach} \
+    [format "%d registers, the farthest %.1f um from a spare cluster (%s), %.0f um allowed" $registers $worst $farthest $spare_reach]
+
+# Check that every spare flop is clocked from a clock port
+set clock_nets [lmap clock $scan_clocks { list [[$block findBTerm $clock] getNet] 0 }]
+set spare_flops {}
+set unclocked {}
+foreach inst [$block getInsts] {
+    if {![string match $spare_pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    lappend spare_flops $inst
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [source_net [$clock getNet]] ni $clock_nets} { lappend unclocked [$inst getName] }
+}
+expect {[llength $spare_flops] > 0 && [llength $unclocked] == 0} \
+    "[llength $spare_flops] spare flops, [llength $unclocked] not clocked from $scan_clocks [lrange $unclocked 0 2]"
+
 # Check that every register is a scan flop on scan_en, and that stitched chains run from scan_in to scan_out on one clock
 set plain {}
 set scan_flops {}
@@ -295,13 +400,19 @@ foreach inst [$block getInsts] {
 expect {[llength $plain] == 0} "[llength $plain] registers left without scan [lrange $plain 0 2]"
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 set off_enable 0
+set spare_scan 0
 set stitched {}
 foreach flop $scan_flops {
-    if {[source_net [[$flop findITerm SCE] getNet]] ne [list $scan_enable 0]} { incr off_enable }
+    if {[dict exists $spares $flop]} {
+        incr spare_scan
+    } elseif {[source_net [[$flop findITerm SCE] getNet]] ne [list $scan_enable 0]} {
+        incr off_enable
+    }
     set shift_in [source_net [[$flop findITerm SCD] getNet]]
     if {$shift_in ne [list [[$flop findITerm Q] getNet] 0]} { dict set stitched $shift_in $flop }
 }
-expect {$off_enable == 0} "[llength $scan_flops] scan flops, $off_enable with SCE off scan_en"
+expect {$off_enable == 0} "[llength $scan_flops] scan flops, $spare_scan of them spare cells, $off_enable others with SCE off scan_en"
+set on_chain {}
 if {![dict size $stitched]} {
     pass "scan chains not stitched yet: every SCD holds its own Q"
 } else {
@@ -311,6 +422,7 @@ if {![dict size $stitched]} {
         set clocks {}
         while {[dict exists $stitched $net]} {
             set flop [dict get $stitched $net]
+            dict set on_chain $flop $chain
             set clocks [lsort -unique [concat $clocks [lmap clock [get_property [get_pins [$flop getName]/CLK] clocks] { get_name $clock }]]]
             set net [list [[$flop findITerm Q] getNet] 0]
             incr length
@@ -321,6 +433,8 @@ if {![dict size $stitched]} {
             "chain $chain: $length flops from scan_in to scan_out on [llength $clocks] clock"
     }
 }
+set chained [lmap flop $spare_flops { if {![dict exists $on_chain $flop]} continue; $flop getName }]
+expect {[llength $chained] == 0} "[llength $chained] spare flops on a scan chain [lrange $chained 0 2]"
 
 if {$failures} {
     puts "check: $failures failures in $::env(CHECK_DEF)"

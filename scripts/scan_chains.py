@@ -20,6 +20,8 @@ TOKEN = re.compile(
 BUFFER = re.compile(r"^(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds|probe_p|probec_p)$")
 INVERTER = re.compile(r"^(inv|clkinv|clkinvlp|bufinv)$")
 CLOCK_GATE = re.compile(r"^(sdlclkp|dlclkp)$")
+FLOP = re.compile(r"^s?e?df")
+TIE = re.compile(r"^conb$")
 
 
 def base_name(cell):
@@ -192,6 +194,7 @@ class Netlist:
 
     def build(self, cell_ports):
         """Index the driver and the loads of every net"""
+        self.cell_ports = cell_ports
         self.driver = {}
         self.loads = {}
         self.port_loads = {}
@@ -271,6 +274,22 @@ class Netlist:
                 return ("cell", name, parity, gates)
         return ("loop", net, parity, gates)
 
+    def idle_spare(self, name, pattern):
+        """Whether an instance is a spare cell: the name matches, every input but the clock sits on a tie
+        cell output and no output has a load"""
+        if not fnmatch.fnmatchcase(name, pattern):
+            return False
+        for pin, direction in self.cell_ports[self.instances[name][0]].items():
+            net = self.pin_net(name, pin)
+            if direction == "output":
+                if net and (self.loads.get(net) or self.port_loads.get(net)):
+                    return False
+            elif not pin.startswith("CLK"):
+                source = self.driver.get(net) if net else None
+                if not source or source[0] != "cell" or not TIE.match(base_name(self.instances[source[1]][0])):
+                    return False
+        return True
+
 
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and write a shift bench")
@@ -284,6 +303,7 @@ def main():
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held through the shift")
     parser.add_argument("--off-chain", action="append", default=[], help="pattern of flops that may hold in place")
+    parser.add_argument("--spare", default="spare_c*", help="pattern of spare cells, exempt when tied and unloaded")
     parser.add_argument("--extra", type=int, default=64, help="cycles shifted beyond twice the longest chain")
     options = parser.parse_args()
     clocks = options.clock or ["clk_core", "clk_cfg"]
@@ -296,14 +316,19 @@ def main():
           f"in {time.time() - started:.1f} s", flush=True)
     faults = []
 
-    # Sort the scan flops by their scan enable and clock
+    # Sort the scan flops by their scan enable and clock, and set the idle spare flops aside
     scan_flops = {}
+    spares = []
     closed_gates = set()
     for name, (cell, pins) in sorted(netlist.instances.items()):
-        if "SCD" not in pins or "SCE" not in pins:
+        if not FLOP.match(base_name(cell)):
+            continue
+        if netlist.idle_spare(name, options.spare):
+            spares.append(name)
             continue
         kind, source, parity, _ = netlist.backward(netlist.pin_net(name, "SCE"), False)
         if kind != "port" or source != options.scan_enable:
+            faults.append(f"{name} is off the chains, with SCE from {kind} {source}, and is not a tied and unloaded spare")
             continue
         if parity:
             faults.append(f"{name} takes {options.scan_enable} inverted on SCE")
@@ -317,7 +342,8 @@ def main():
                 closed_gates.add(gate)
         scan_flops[name] = (source, parity)
     faults += [f"clock gate {gate} is not held open by {options.scan_enable}" for gate in sorted(closed_gates)]
-    print(f"scan_chains: {len(scan_flops)} flops take {options.scan_enable} on SCE", flush=True)
+    print(f"scan_chains: {len(scan_flops)} flops take {options.scan_enable} on SCE, {len(spares)} spare flops "
+          f"matching {options.spare} are tied and unloaded", flush=True)
 
     # Follow each chain from its input port through SCD and Q to an output port
     chains = []

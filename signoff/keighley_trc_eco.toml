@@ -72,11 +72,13 @@ what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the specification ignores AXI4-Lite address bits [1:0], since every access is a whole word"
 
-# The ECO may only size cells and add buffers on the routed 80 MHz database. The macros' places and the
-# supply wiring, which this table does not cover, are compared by make eco-check.
+# The ECO may only size cells and add buffers on the routed 80 MHz database, and every other cell keeps
+# its place. The supply wiring, which this table does not cover, is compared by make eco-check.
 [frozen]
 start = "build/route/keighley_trc.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
+except = ["decap_*"]
+reason = "the ECO takes out the decap cells under each new or resized cell (keighley-trc plan, Timing ECO); they carry no logic"
 
 # keighley-trc plan, Clocks and modes: 83.2 MHz
 [[goal]]
