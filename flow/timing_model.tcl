@@ -24,9 +24,9 @@ set stream [open $stage_dir/${design_name}_undriven.sdc w]
 puts $stream [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}] "\n"]
 close $stream
 set sdc_file $stage_dir/${design_name}_undriven.sdc
+read_spef $stage_dir/${design_name}_$corner.spef
 set ::clock_tree_built 1
 read_constraints
-read_spef $stage_dir/${design_name}_$corner.spef
 
 # Write the model
 write_timing_model -library_name ${design_name}_$corner $stage_dir/${design_name}_$corner.lib

@@ -20,6 +20,13 @@ dict for {corner entry} $view_corners {
     read_liberty -corner $corner $sram_lib
 }
 read_db $view_database
+
+# Read the parasitics of each corner, extracted beforehand by flow/extract.tcl, ahead of the constraints
+# The constraints pick the register of mean clock arrival as the port reference, as sign-off does once
+# the parasitics are loaded.
+dict for {corner entry} $view_corners {
+    read_spef -corner $corner $stage_dir/${design_name}_$corner.spef
+}
 set ::clock_tree_built 1
 read_constraints
 
@@ -28,10 +35,7 @@ write_abstract_lef -bloat_occupied_layers $stage_dir/$design_name.lef
 write_verilog -remove_cells [concat [list $tap_cell] $fill_cells [dict keys $decap_cells]] $stage_dir/$design_name.v
 write_sdc $stage_dir/$design_name.sdc
 
-# Report the slack on the parasitics of each corner, extracted beforehand by flow/extract.tcl
-dict for {corner entry} $view_corners {
-    read_spef -corner $corner $stage_dir/${design_name}_$corner.spef
-}
+# Report the slack on the parasitics of each corner
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -fields {slew cap fanout input_pins} -digits 3 > $report_dir/worst_setup.rpt
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \

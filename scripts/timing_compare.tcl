@@ -39,12 +39,12 @@ dict for {name value} $signoff_vars {
     set ::env($name) $value
 }
 
-# Read the constraints on the built tree, then the extracted parasitics
-# The order is that of the flow's hand-off views. The SDC picks the reference register of the port budgets
-# from the clock arrivals it sees, which here are those before the parasitics are read.
+# Read the extracted parasitics, then the constraints on the built tree
+# The order is sign-off's and the repair rounds'. The SDC picks the reference register of the port budgets
+# from the clock arrivals it sees, so those must be the arrivals on the extracted wires.
+read_spef $spef_file
 set ::clock_tree_built 1
 read_constraints
-read_spef $spef_file
 puts "compare: $mode mode at $corner, $def_file with $spef_file"
 
 # Find the worst path of each check
