@@ -126,7 +126,7 @@ build/grt/$(DESIGN).def: build/grt/stamp
 	$(call run_stage,grt,$(PINNED) $(PNR) flow/global_route.tcl)
 
 # Repair rounds on parasitics extracted afresh from the DEF that each round starts from:
-# $(call repair_rounds,FOLDER,START_DATABASE,START_DEF,CLOCK_PERIOD,ROUNDS,RESULT)
+# $(call repair_rounds,FOLDER,START_DATABASE,START_DEF,CLOCK_PERIOD,ROUNDS,RESULT,SETTINGS)
 # The rounds end once one finds nothing to repair; after the last repair one more round only times the result.
 define repair_rounds
 	@rm -rf $(1)/round* $(1)/rounds.txt; mkdir -p $(1)
@@ -137,7 +137,7 @@ define repair_rounds
 			$(PINNED) $(OPENROAD) flow/extract.tcl > $(1)/extract$$round.log 2>&1 || \
 			{ tail -20 $(1)/extract$$round.log; echo "$(1): extraction for round $$round failed"; exit 1; }; \
 		repair=1; if [ $$round -gt $(5) ]; then repair=0; fi; \
-		ECO_DIR=$(1) ECO_START_DB=$(2) ECO_CORE_PERIOD=$(4) ECO_ROUND=$$round ECO_REPAIR=$$repair \
+		ECO_DIR=$(1) ECO_START_DB=$(2) ECO_CORE_PERIOD=$(4) ECO_ROUND=$$round ECO_REPAIR=$$repair $(7) \
 			$(PINNED) $(PNR) eco/eco_round.tcl > $(1)/round$$round.log 2>&1 || \
 			{ tail -20 $(1)/round$$round.log; echo "$(1): round $$round failed, log in $(1)/round$$round.log"; exit 1; }; \
 		grep "^eco round $$round:" $(1)/round$$round.log; \
@@ -153,8 +153,8 @@ define repair_rounds
 endef
 
 # Route in detail and fill the rows, then repair timing on extracted parasitics
-# The repair is an ECO round at the base clock: it holds the flow's hold margin on the parasitics that
-# sign-off extracts, which the global routes only estimate.
+# The repair is an ECO round at the base clock: it balances the clock trees again and holds the flow's hold
+# margin on the parasitics that sign-off extracts, which the global routes only estimate.
 BASE_CORE_PERIOD := 12.5
 route: build/route/$(DESIGN).def
 
@@ -164,7 +164,7 @@ build/route/stamp: build/grt/$(DESIGN).def flow/route.tcl flow/extract.tcl eco/e
 
 build/route/$(DESIGN).def: build/route/stamp
 	$(call run_stage,route,$(PINNED) $(PNR) flow/route.tcl)
-	$(call repair_rounds,build/route/repair,build/route/routed.odb,build/route/routed.def,$(BASE_CORE_PERIOD),$(ECO_MAX_ROUNDS),build/route/$(DESIGN))
+	$(call repair_rounds,build/route/repair,build/route/routed.odb,build/route/routed.def,$(BASE_CORE_PERIOD),$(ECO_MAX_ROUNDS),build/route/$(DESIGN),ECO_BALANCE=1)
 
 build/route/$(DESIGN).v: build/route/$(DESIGN).def
 

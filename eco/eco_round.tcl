@@ -40,8 +40,16 @@ foreach corner {slow fast} {
 }
 set ::env(CLK_CORE_PERIOD) $eco_core_period
 set ::clock_tree_built 1
-read_constraints
-free_scan_enable
+
+# Read the constraints of one sign-off mode; in func the scan enable stays free, so shift paths are timed
+proc read_mode {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_constraints
+    if {$mode eq "func"} {
+        free_scan_enable
+    }
+}
+read_mode func
 set_corner_rc
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -59,6 +67,24 @@ proc figure_text {figures} {
         {*}[lmap key {setup setup_total hold_slow hold_slow_total hold_fast hold_fast_total} { dict get $figures $key }]
 }
 
+# Take the worst figures over both modes, ending in func
+# Sign-off times shift with the scan ports' own budgets, whose hold paths func does not time.
+proc mode_figures {} {
+    set figures {}
+    foreach mode {shift func} {
+        read_mode $mode
+        set one [eco_figures]
+        if {![dict size $figures]} {
+            set figures $one
+            continue
+        }
+        dict for {key value} $one {
+            dict set figures $key [expr {min([dict get $figures $key], $value)}]
+        }
+    }
+    return $figures
+}
+
 proc misses {figures setup_floor hold_floor} {
     expr {[dict get $figures setup] < $setup_floor || [dict get $figures hold_slow] < $hold_floor ||
           [dict get $figures hold_fast] < $hold_floor}
@@ -71,7 +97,32 @@ foreach corner {slow fast} {
     report_checks -path_delay min -corner $corner -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
         -fields {slew cap fanout input_pins} -digits 3 > $report_dir/start_hold_$corner.rpt
 }
-set before [eco_figures]
+# Keep the place of every instance before the repair
+set placed_before {}
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Balance the clock trees on the extracted parasitics, in the first round of the base flow only
+# The trees are balanced on estimated wires before routing, which routing moves by up to 0.2 ns. The ECO
+# keeps the trees as they are.
+set balanced 0
+if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE) && $round == 1} {
+    source flow/clock_tree.tcl
+    foreach clock {clk_core clk_cfg} {
+        balance_tree $clock "eco round $round"
+    }
+    resize_balance_buffers "eco round $round"
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $placed_before $name] && [[$inst getMaster] getName] ne [lindex [dict get $placed_before $name] 0]} {
+            incr balanced
+        }
+    }
+    stage_banner "eco round $round: $balanced clock tree cells resized"
+}
+
+set before [mode_figures]
 stage_banner "eco round $round: start at [figure_text $before]"
 
 # Record the result of the round for make and for the run table
@@ -87,7 +138,7 @@ proc finish_round {status text} {
 }
 
 # Stop here when nothing misses its margin, or when no round is left to repair in
-if {![misses $before $eco_setup_margin $eco_hold_margin]} {
+if {!$balanced && ![misses $before $eco_setup_margin $eco_hold_margin]} {
     finish_round met "nothing to repair; [figure_text $before]"
     exit
 }
@@ -95,12 +146,6 @@ if {[info exists ::env(ECO_REPAIR)] && !$::env(ECO_REPAIR)} {
     set status [expr {[misses $before 0 0] ? "missed" : "margin"}]
     finish_round $status "no repair left; [figure_text $before]"
     exit
-}
-
-# Keep the place of every instance before the repair
-set placed_before {}
-foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
 # Sort the changed instances into new, resized and moved ones
@@ -163,13 +208,23 @@ proc legalize_changed {} {
             lappend locked $inst
         }
     }
+    # Pad the moving cells too, since the legalizer does not keep the tie cells' padding against a locked tie
     set_placement_padding -masters $::tie_cell -left 1 -right 1
+    if {[dict size $free]} {
+        set_placement_padding -instances [lmap inst [dict keys $free] { get_cells [$inst getName] }] -left 1 -right 1
+    }
     set failed [catch {detailed_placement} message]
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
     if {$failed} {
         error $message
+    }
+
+    # Check the legality without the padding, which the locked cells of the base need not keep
+    set_placement_padding -masters $::tie_cell -left 0 -right 0
+    if {[dict size $free]} {
+        set_placement_padding -instances [lmap inst [dict keys $free] { get_cells [$inst getName] }] -left 0 -right 0
     }
     check_placement
 }
@@ -213,7 +268,10 @@ if {[dict get $before setup] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_sizing_options {*}$frozen_moves
     repair_timing -setup -setup_margin $eco_setup_margin {*}$frozen_moves
 }
-repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options {*}$frozen_moves
+foreach mode {shift func} {
+    read_mode $mode
+    repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options {*}$frozen_moves
+}
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 legalize_changed
 set unrouted [unroute_changed]

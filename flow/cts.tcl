@@ -100,8 +100,12 @@ read_constraints
 free_scan_enable
 estimate_parasitics -placement
 foreach clock {clk_core clk_cfg} {
-    balance_tree $clock
+    balance_tree $clock cts
+    pad_early $clock twig cts
+    pad_early $clock leaf cts
 }
+detailed_placement
+estimate_parasitics -placement
 
 # Put a buffer between a clock port and its tree
 proc insert_balance_buffer {cell clock} {

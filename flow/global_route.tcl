@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
+source flow/clock_tree.tcl
 set stage_dir build/grt
 set report_dir $stage_dir/reports
 file mkdir $report_dir
@@ -24,6 +25,13 @@ route_globally -allow_congestion -congestion_iterations $route_iterations -conge
 stage_banner "global route: overflow of [congestion_overflow $report_dir/congestion.rpt] tracks"
 estimate_parasitics -global_routing
 report_corners $report_dir/before_repair.txt
+
+# Balance the trees again on the global routes, stage by stage and then at the roots
+foreach clock {clk_core clk_cfg} {
+    balance_tree $clock grt
+}
+resize_balance_buffers grt
+estimate_parasitics -global_routing
 
 # Repair timing on the global routes, then route the changed nets again
 global_route -start_incremental

@@ -142,28 +142,35 @@ set column_strip 30.0
 # Clock tree: five stages from the port, each stage's loads cut into clusters of at most a count
 # within a span in um (keighley-trc plan, Clock trees)
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_leaf_small_buffer sky130_fd_sc_hd__clkbuf_8
-set clock_leaf_small 12
-set clock_buffer_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-# Leaves drive registers, whose clock pins must see at most 150 ps of slew at tt: a leaf of more than
-# clock_leaf_small registers stays the largest buffer, and only one of at most clock_leaf_small_load
-# registers may take the smallest size
-set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set clock_leaf_small_load 8
-set clock_gate_sizes {sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_leaf_limit 20
-set clock_leaf_span 150.0
-set clock_gated_leaf_span 200.0
+set clock_leaf_span 200.0
+# A bank's registers spread over up to 450 um, so its leaves may span more
+set clock_gated_leaf_span 260.0
+# A bank gate drives few leaves, whose buffers hold its weak output, and is copied for more
+set clock_gate_leaves 3
 set clock_twig_limit 8
-set clock_twig_span 500.0
-set clock_sram_twig_span 1000.0
+set clock_twig_span 350.0
 set clock_branch_limit 6
-set clock_branch_span 600.0
+set clock_branch_span 500.0
 set clock_trunk_limit 3
 set clock_trunk_span 1500.0
 set clock_trunk_pull 0.8
+# Sizes that balancing may give each stage. A leaf of more than clock_leaf_small registers keeps a
+# size that holds its clock pins under 150 ps of slew at tt, and only a leaf of at most clock_leaf_tiny
+# registers may take the smallest.
+set clock_buffer_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_leaf_small 12
+set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_16}
+set clock_small_leaf_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_leaf_tiny 2
+set clock_tiny_leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_gate_sizes {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
+# A twig whose registers arrive this much before the clock's mean, in ns, gets a pad buffer
+set clock_pad_window 0.1
+set clock_pad_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_gate_gap 3.0
-# Bank clock gates stand in for twig buffers, so they take the strongest size
+# Bank clock gates and their copies stand in for twig buffers, so they start at the strongest size
 set clock_bank_gate sky130_fd_sc_hd__sdlclkp_4
 set clock_balance_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set clock_balance_stages 12
