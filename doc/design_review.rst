@@ -227,16 +227,18 @@ reviewers given only the requirements and the plan.
      - The plan balanced the two trees only at their roots, while stage loads within its own
        limits differ by about 0.47 ns between a light and a full path.
      - Serious
-     - Every stage is sized toward its clock's mean after the tree is built. The skew left
-       after routing is listed in runs/, record 10, as a missed target.
+     - Every stage is sized toward its clock's mean after the tree is built, on the global
+       routes and on extracted parasitics after routing, and early twigs and leaves get pad
+       buffers. The skew left (0.51 and 0.45 ns at ss) is listed in runs/, record 10, as a
+       missed target.
      - ``make clock-report``, sign-off's clocks check (runs/, record 10)
    * - V2
      - A bank gate of 32 registers over 450 um with several leaves is slower than a twig
        buffer, so gated registers arrive late against the ungated AXI registers of
        ``clk_cfg``.
      - Serious
-     - Bank gates are sized to ``sdlclkp_4`` and their leaves may span 200 um. Gated leaves
-       still arrive latest, which is the main part of the skew left in ``clk_cfg``.
+     - Each bank gate is copied for every three of its leaves, so a copy drives a short net
+       of leaf buffers at twig level. ``clk_cfg`` skew fell from 0.96 to 0.45 ns at ss.
      - ``make clock-report`` (runs/, record 10)
    * - V3
      - The estimate's sum and root geometry were wrong: 2.46 ns, not 2.3 ns, and a root net
@@ -249,15 +251,17 @@ reviewers given only the requirements and the plan.
      - The slew at the SRAM and register clock pins was not shown against the 150 ps limit.
      - Moderate
      - The clock report gives the largest clock pin slew at each corner, and leaves above 12
-       registers keep ``clkbuf_16``. The first build failed sign-off's slew check at tt with a
-       ``clkbuf_2`` leaf, which the size rule now excludes.
+       registers keep ``clkbuf_16``. Two builds failed sign-off's slew check at tt, one behind
+       a ``clkbuf_2`` leaf and one behind gate copies driving registers, and the size rules and
+       the gates' place in the tree now exclude both. The SRAM clock gates hang on branches.
      - Sign-off's clocks check (runs/, records 10 and 12)
    * - V5
      - Hold at the SRAM inputs carries the skew between the SRAM gate and the lane
        registers, which share only the branch.
      - Moderate
-     - Hold is repaired with the 0.05 ns margin on extracted parasitics. The gates keep twigs
-       of their own, so the skew stays and costs hold buffers.
+     - The SRAM gates hang on branches, so the SRAM clock pins arrive 0.17 to 0.35 ns before
+       the registers, which adds to hold at their inputs. Hold is repaired with the 0.05 ns
+       margin on extracted parasitics in both modes.
      - Sign-off hold at ff (runs/, record 12)
    * - V6
      - The power estimate did not follow from the plan's own loads.

@@ -70,10 +70,11 @@ corner, in either direction. The block's constraints already add 100 ps to the s
 hold uncertainty of every path between the clocks, so you need not budget it again, but the
 chip's clock tree must hold it.
 
-Each clock port feeds a tree that is built inside the block. The insertion delay below is
-the clock arrival at the block's registers, from the port, on the extracted routed block
-(``make clock-report``, runs/, record 07). The SRAM clock pins sit behind clock gates and
-are clocked later than the registers, by the amount in the last column.
+Each clock port feeds a tree that is built inside the block, five stages deep to every
+register (*keighley-trc plan*, section Clock trees). The insertion delay below is the clock
+arrival at the block's registers, from the port, on the extracted routed block of release 1.1
+(``make clock-report``, runs/, records 10 and 12). The SRAM clock pins sit behind clock gates
+and are clocked 0.17 to 0.35 ns before the registers.
 
 .. list-table::
    :header-rows: 1
@@ -83,27 +84,30 @@ are clocked later than the registers, by the amount in the last column.
      - ``clk_cfg`` min to max (ns)
      - SRAM clock pins (ns)
    * - ss_100C_1v60, max RC
-     - 3.311 to 3.626 (mean 3.448)
-     - 3.317 to 3.460 (mean 3.396)
-     - 3.722 to 4.024
+     - 2.467 to 2.979 (mean 2.640)
+     - 2.487 to 2.941 (mean 2.594)
+     - 2.091 to 2.439
    * - tt_025C_1v80, nominal RC
-     - 1.845 to 2.037 (mean 1.927)
-     - 1.822 to 1.902 (mean 1.861)
-     - 2.050 to 2.245
+     - 1.354 to 1.686 (mean 1.474)
+     - 1.350 to 1.580 (mean 1.418)
+     - 1.132 to 1.311
    * - ff_n40C_1v95, min RC
-     - 1.225 to 1.362 (mean 1.284)
-     - 1.210 to 1.273 (mean 1.238)
-     - 1.354 to 1.491
+     - 0.887 to 1.108 (mean 0.972)
+     - 0.889 to 1.026 (mean 0.935)
+     - 0.728 to 0.852
 
-The means of the two trees lie within 0.07 ns of each other at every corner, and they equal
-sign-off's mean clock arrivals of run 07. The chip's
-clock tree should treat each port as a sink with this delay behind it. The ECO revision
-keeps the trees unchanged.
+The means of the two trees lie within 0.06 ns of each other at every corner. The mean moves by
+1.67 ns (``clk_core``) and 1.66 ns (``clk_cfg``) from ss to ff, which the chip's own tree has to
+track; release 1.0 moved by 2.16 ns. The chip's clock tree should treat each port as a sink
+with this delay behind it. The ECO revision keeps the trees unchanged. Release 1.0 (commit
+59d216b) had 3.311 to 3.626 ns (mean 3.448) and 3.317 to 3.460 ns (mean 3.396) at ss.
 
 The Liberty views carry the insertion delay in every arc from a clock port. For example the
-arc from ``clk_core`` to ``core_halt`` in the slow view (``keighley_trc_slow.lib``) gives a
-rise delay of 4.154 ns at a clock slew of 0 ns and the smallest load (1.1 fF), of which about
-3.4 ns is the tree and the rest the flip-flop and the output buffer (run 07):
+arc from ``clk_core`` to ``core_halt`` in the slow view (``keighley_trc_slow.lib``) of release
+1.1 gives a rise delay of 3.463 ns at a clock slew of 0 ns and the smallest load (1.1 fF), of
+which about 2.6 ns is the tree and the rest the flip-flop and the output buffer (release 1.0:
+4.154 ns). The views are written with the extracted parasitics read ahead of the constraints,
+as sign-off reads them (runs/, record 12):
 
 .. code-block:: text
 
@@ -113,7 +117,7 @@ rise delay of 4.154 ns at a clock slew of 0 ns and the smallest load (1.1 fF), o
        related_pin : "clk_core";
        timing_type : rising_edge;
        cell_rise(template_5) {
-         values("4.15404,4.22643,5.09227,7.73519", ...
+         values("3.46271,3.48273,3.53514,4.39931,7.04353", ...
 
 Both clocks are constrained with a 50% duty cycle. The read data of the buffer macros are
 captured half a ``clk_core`` cycle after its falling edge, so a large duty-cycle error at
@@ -300,8 +304,8 @@ compare with the base.
      - 12.02 and 24.04 ns
    * - Cells
      - routed base database
-     - one hold buffer added before the SRAM read register at the end of scan chain 15's
-       input, and that chain's scan-in buffer resized (runs/, record 08)
+     - the same cells: the ECO rounds of release 1.1 found nothing to repair at 12.02 ns
+       (runs/, record 11). In release 1.0 one hold buffer was added and one buffer resized.
    * - Power and IR drop
      - workload at 12.5 ns
      - workload at 12.02 ns
@@ -309,7 +313,10 @@ compare with the base.
 Open items
 ----------
 
-Chip-level timing on these views has not been run. The Liberty views are OpenROAD timing
+Chip-level timing on these views has not been run. The block holds 94 clusters of spare cells
+(``spare_c*``, each with a tie cell ``spare_tie_c*``) and 750 pF of decap cells (``decap_*``) for
+later fixes; a metal-only change finds them by those names (*keighley-trc plan*, sections
+Decoupling cells and Spare cells). The Liberty views are OpenROAD timing
 models of the routed block, whose arcs were not compared with flat timing of the block at a
 top level. The SRAM macros have a typical Liberty view only, so every figure that rests on
 their timing is an estimate.

@@ -505,9 +505,8 @@ Sinks
   above each macro at x 1,460 um. They span y 114 to 3,775 um, 3.7 mm of column.
 
 Structure
-  Every sink is reached through five stages from the port, so that gated and ungated
-  registers and the SRAM clock pins arrive together. A span is the longer side of a
-  cluster's bounding box.
+  Every register is reached through five stages from the port, gated or not. A span is the
+  longer side of a cluster's bounding box.
 
   .. list-table::
      :header-rows: 1
@@ -526,47 +525,52 @@ Structure
        - at most 3, within 1,500 um
      * - Branch
        - ``clkbuf_16``
-       - twig buffers and bank clock gates
-       - at most 6, within 600 um
+       - twig buffers, bank clock gates and SRAM clock gates
+       - at most 6, within 500 um
      * - Twig, or bank clock gate
-       - ``clkbuf_16``, or the gate as ``sdlclkp_4``
-       - leaf buffers, or SRAM clock gates
-       - at most 8 leaves within 500 um, or SRAM gates within 1,000 um
-     * - Leaf, or SRAM clock gate
-       - ``clkbuf_16`` above 12 registers, ``clkbuf_8`` below, or the gate itself
-       - registers, or one SRAM clock pin
-       - at most 20 registers within 150 um, or 200 um behind a bank gate
+       - ``clkbuf_16``, or a copy of the gate as ``sdlclkp_4``
+       - leaf buffers
+       - at most 8 leaves within 350 um, or 3 leaves of one bank
+     * - Leaf
+       - ``clkbuf_16`` above 12 registers, ``clkbuf_8`` up to 12
+       - registers, spare flip-flops
+       - at most 20 registers within 200 um, or 260 um behind a bank gate
 
   Each stage's loads are cut into clusters across the longer side of their bounding box, in
   the ratio of the clusters needed on either side, until every cluster meets the stage's
   count and span, and the stage's buffer is placed at the cluster's centroid. A stage with one
-  cluster still gets its buffer, so the depth stays five. A bank clock gate takes the place
-  of a twig buffer, so its registers are cut into leaves of their own and its subtree adds no
-  stage, and it is sized up to ``sdlclkp_4``, whose delay then comes close to a twig's. The
-  SRAM clock gates take the place of leaf buffers and stay in the 1.0 position beside their
-  pins, because a gate west of the column would put 650 um of wire on a ``clk1`` pin. They
-  lie 470 um apart along the column, so they get twigs of their own and leave the register
-  twigs short. Trunks stand near the root, so the root net stays short and each long way to
-  a distant group of branches is a net of its own. Spare flip-flops sit on the root net of
-  their clock before the tree is built and so join ungated leaves.
+  cluster still gets its buffer, so the depth stays five. The registers of a bank are cut into
+  leaves of their own, and the bank's clock gate is copied for every three of those leaves.
+  Each copy shares the gate's enable and test enable, and stands in for a twig, so a gated
+  subtree adds no stage. A gate drives leaf buffers and never registers, because its output
+  stage gave up to 266 ps of slew at tt on 10 registers in a trial (runs/, record 10). The SRAM
+  clock gates stay in the 1.0 position beside their pins, because a gate west of the column
+  would put 650 um of wire on a ``clk1`` pin, and hang on branches, so each SRAM clock pin is
+  four stages and its gate from the port and is clocked a little before the registers, which
+  helps hold at the SRAM inputs and the half-cycle read path. Trunks stand near the root, so
+  the root net stays short and each long way to a distant group of branches is a net of its
+  own. Spare flip-flops sit on the root net of their clock before the tree is built and so
+  join ungated leaves.
 
 Balance
-  The clusters differ in load, so the stages are sized after the tree is built, from the
-  trunks down: each buffer takes the size among ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``,
-  and each bank gate among ``sdlclkp_1`` to ``sdlclkp_4``, that brings the mean arrival of
-  the registers below it closest to the mean of its clock at ss, with wires estimated from
-  the placement. A leaf of more than 12 registers stays ``clkbuf_16`` and only a leaf of at
-  most 8 may take ``clkbuf_4``, which keeps the clock pin slew under 150 ps at tt. The
-  earlier tree is then delayed at its root by balance buffers while each brings the means at
-  least 10 ps closer, and the route stage sizes those buffers again on extracted wires, as in
-  1.0. Every tree cell, bank gate and SRAM gate is dont_touch, so timing repair keeps the
-  sizes.
+  The clusters differ in load and distance, so the tree is balanced in three places. After it
+  is built, each stage is sized from the trunks down: each buffer takes the size among
+  ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``, and each bank gate between ``sdlclkp_2`` and
+  ``sdlclkp_4``, that brings the mean late arrival of the registers below it closest to that of
+  its clock at ss. A leaf of more than 12 registers stays ``clkbuf_16``, and only a leaf of at
+  most 2 may take ``clkbuf_4``, which keeps the clock pin slew under 150 ps at tt. A twig or
+  leaf whose registers still arrive over 0.1 ns early gets a pad buffer in front of it, sized
+  toward the mean, where that brings it closer. The earlier tree is then delayed at its root by
+  balance buffers while each brings the means at least 10 ps closer. The global route stage sizes
+  the stages and the balance buffers again on the global routes, and the first repair round after
+  detailed routing does so once more on the parasitics extracted as sign-off extracts them. Every
+  tree cell is dont_touch, so timing repair keeps the sizes.
 
 Estimate
   At ss a ``clkbuf_16`` takes about 0.33 ns plus 0.7 ns for each pF of load, from the stage
   delays of the 1.0 tree (0.41 to 0.54 ns). Clock wires on met3 to met5 are taken at
-  0.15 fF/um. A leaf carries 20 clock pins of about 1.7 fF and about 250 um of wire
-  (0.07 pF), a twig 8 leaf inputs and about 600 um (0.15 pF), a branch 6 twigs and 1,500 um
+  0.15 fF/um. A leaf carries up to 20 clock pins of about 1.7 fF and about 300 um of wire
+  (0.08 pF), a twig 8 leaf inputs and about 600 um (0.15 pF), a branch 6 twigs and 1,500 um
   (0.27 pF), a trunk 3 branches and 2,000 um (0.33 pF), and the root up to four trunks close
   by (0.1 pF).
 
@@ -578,15 +582,16 @@ Estimate
        - Target
        - Release 1.0
      * - Mean insertion delay at ss, both clocks
-       - 0.07 (port) + 0.40 + 0.56 + 0.52 + 0.44 + 0.38 = 2.37 ns
+       - 0.07 (port) + 0.40 + 0.56 + 0.52 + 0.44 + 0.39 = 2.38 ns before balancing
        - at most 2.5 ns
        - 3.45 and 3.40 ns
      * - Tree buffers
-       - about 290 leaves, 45 twigs, 25 branches, 8 trunks and 2 roots, about 370
+       - about 240 register leaves and 150 bank leaves at 15 registers a leaf, 55 twigs,
+         30 branches, 10 trunks, 2 roots and 30 pads, about 520
        - at most 450
        - 710
      * - Tree power at the workload
-       - 6.0 to 7.0 mW
+       - 9 to 10 mW
        - at most 6.5 mW
        - 8.45 mW
      * - Skew within each clock at ss
@@ -602,12 +607,19 @@ Estimate
        - at most 270
        - 270
 
-  Power is the switched capacitance of each clock at its rate: at 1.8 V and 80 MHz,
-  ``clk_core`` switches about 6.2 pF of clock pins, 3 pF of leaf and twig wire and 4 pF of
-  buffer inputs and upper wire, about 3.6 mW, and ``clk_cfg`` runs at 40 MHz with most of its
-  registers behind gates that are closed in the workload. The buffers' internal power adds
-  1.5 to 2.5 mW, so the target is near the estimate. Both trees have the same stages, so the
-  balance buffers at the roots only trim the difference.
+  Two targets are out of reach with this structure. A leaf may carry at most about 20
+  registers as ``clkbuf_16``, or 12 as ``clkbuf_8``, before the clock pin slew passes 150 ps
+  at tt, and the cut leaves average about 15 registers, so the leaves alone are about 390
+  with the banks' own. A bank gate cannot stand in for a leaf, since its output gave up to
+  266 ps on 10 registers. That puts the count near 520, against 450. The power is the switched
+  capacitance of each clock at its rate: at 1.8 V and 80 MHz, ``clk_core`` switches about
+  6.2 pF of clock pins and 10 to 12 pF of leaf, twig and upper wire and buffer inputs, about
+  4.5 mW, and the ``clkbuf_16`` leaves add about 14 uW of internal power each at 80 MHz, about
+  3.5 mW for ``clk_core``. ``clk_cfg`` runs at 40 MHz with most of its registers behind gates
+  that are closed in the workload and adds about 1 mW. That is 9 to 10 mW, against 6.5 mW;
+  only ``clkbuf_8`` leaves of at most 12 registers would bring it down, at about 100 more
+  leaves. Both trees have the same stages, so the balance buffers at the roots only trim the
+  difference.
 
   A probe of the stock builder on the 1.0 stitched placement, with the SRAM gates left out,
   gave mean insertion delays of 2.6 to 4.8 ns at ss with wires estimated from the placement.
@@ -618,10 +630,10 @@ Estimate
 Timing around the tree
   The SRAM read data leaves the macro after the falling edge, so the read path has half a
   period, 5.64 ns at 12.02 ns (5.875 ns at 12.5 ns), against an access of 0.58 ns with its
-  derate. With the SRAM pins balanced to the registers that budget is kept. Hold at the SRAM
-  inputs is a register-to-pin path that shares only the branch or trunk with the SRAM gate,
-  so the skew between them falls on it, and the flow repairs it with the 0.05 ns margin on
-  extracted parasitics. Ports are timed from the mean arrival, and sign-off holds every
+  derate. The SRAM clock pins arrive slightly before the registers, so the read data leave
+  earlier and that budget grows. Hold at the SRAM inputs is a register-to-pin path that shares
+  only a branch or trunk with the SRAM gate, and the earlier SRAM clock adds to its margin; the
+  flow repairs what is left with the 0.05 ns margin on extracted parasitics, in both modes. Ports are timed from the mean arrival, and sign-off holds every
   register on a port path within 500 ps of the mean (the block has macros), which the skew
   target keeps well inside. The tree is frozen in the ECO, so what the base leaves stands at
   12.02 ns. A buffer stage is about 2.7 times slower at ss than at ff, but the wire delay
@@ -645,7 +657,13 @@ Size
   diffusion in the kit's layout) times 8.32 fF/um2, the oxide capacitance of the 4.148 nm
   gate oxide of the 1.8 V devices: 55.9 fF for ``decap_12``, 34.1 for ``decap_8``, 23.3 for
   ``decap_6``, 12.4 for ``decap_4`` and 7.0 for ``decap_3``. 750 pF is about 13,400
-  ``decap_12``, or 0.20 mm2.
+  ``decap_12``, or 0.20 mm2. Only ``decap_12``, ``decap_8`` and ``decap_6`` are used, because
+  the smaller ones add cells, and so DRC and LVS time, for little capacitance.
+
+  Taking 60% of the charge at the edge, as the share of the tree and the flip-flops suggests,
+  and adding the macros' own charge at their clock edges gives about 1,240 pF. The block keeps
+  750 pF, since the DRC and LVS times bind and sign-off checks only the static drop, so the
+  larger figure stays an open item.
 
 Placement
   The rows are cut into bins of 50 x 50 um. The capacitance is shared among the bins in
@@ -679,14 +697,20 @@ tie cells are.
 
 The clusters sit at the centres of the squares of a 130 um grid, anchored at the core's
 lower-left corner, that hold at least one register, so that every register lies within
-92 um of a cluster (the rule is 100 um). The register map of the 1.0 placement gives 93 such
+92 um of a cluster (the rule is 100 um). A centre that falls on a macro or its halo moves to
+the nearest free place outside it. The register map of the 1.0 placement gives 94 such
 squares, more than the 60 to 80 of a count over the main region alone, because the channels
-between the macros hold registers too. 93 clusters of nine cells are 837 cells, about 3% of
-the 27,000 placed cells, and add about 7,400 um2. The clusters are placed after the chains
-are stitched and before the trees are built, and only the new cells are legalized.
+between the macros hold registers too. 94 clusters of nine cells are 846 cells, about 3% of
+the placed cells, and add about 7,600 um2. The clusters are placed after the chains are
+stitched and before the trees are built, only the new cells are legalized, and the distance
+to every register is measured after legalization, at the stage and by the floorplan check on
+the stitched and the routed layouts. The spare flip-flop's reset is tied inactive, so it
+behaves as the synchronously reset registers of the design do once a fix connects it.
 
 The floorplan check and the scan-chain check exempt exactly the cells that match
-``spare_c*`` with every data input tied and the output unloaded. The floorplan check also
+``spare_c*`` with every input but the clock on a tie cell's output and every output unloaded.
+Decap, fill and taps count in neither utilization figure nor in the ECO's 3%, and spares count
+as cells. The floorplan check also
 counts the clusters, holds each to the full mix within 20 um, and holds every register to the
 100 um rule. Both checks are seen to fail on a broken copy, one with a cluster removed and one
 with a spare input untied.
@@ -774,9 +798,11 @@ resized or moved across all rounds. Each round's WNS, TNS and instance count go 
 table.
 
 The ECO has a separate sign-off configuration with the same limits, the tighter periods, a
-frozen table on the base routed database (ports, pins, outline, clock tree, logic) and the
-3% goal. The macros' places and the supply wiring are not covered by that table, so a
-project script compares them with the base database. To keep the ECO small, the base flow
+frozen table on the base routed database (ports, pins, outline, clock tree, logic and
+placement, with the decap cells as its one exception) and the 3% goal. The supply wiring is
+not covered by that table, so a project script compares it and the macros with the base
+database. A round takes out the decap under each cell that it adds or resizes and fills the
+rows again afterwards; decap, fill and taps count in neither side of the 3%. To keep the ECO small, the base flow
 repairs toward 12.02 ns wherever that costs no area.
 
 ``make eco`` runs the rounds on the base routed database, which make rebuilds from the frozen
