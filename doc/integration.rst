@@ -239,12 +239,12 @@ there. The macro supplies are connected inside the block.
      - Value
    * - Each SRAM macro at full trace rate
      - 2.5 mW, eight macros
-   * - Whole block at 80 MHz, full-rate workload (runs/, record 07)
-     - 58.4 mW (estimate, since the SRAMs have a typical view only)
-   * - Whole block at 83.2 MHz, full-rate workload (runs/, record 08)
-     - 59.9 mW (estimate, as above)
+   * - Whole block at 80 MHz, full-rate workload (runs/, record 12)
+     - 60.9 mW (estimate, since the SRAMs have a typical view only); 58.4 mW in release 1.0
+   * - Whole block at 83.2 MHz, full-rate workload (runs/, record 12)
+     - 62.5 mW (estimate, as above); 59.9 mW in release 1.0
    * - Static IR drop measured, each rail
-     - 0.067% at 80 MHz, 0.069% at 83.2 MHz
+     - 0.073% at 80 MHz, 0.076% at 83.2 MHz
    * - Static IR drop allowed inside the block
      - 3% of the supply on each rail
 

@@ -108,3 +108,33 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 21,467 synthesized; ECO touched 2 of 26,968
      - die 1,529.96 x 3,835.20 um, 45.8%
+   * - `10 <10-clock-trees.rst>`_
+     - 86e42a8
+     - probes of the stock tree builder, six builds of the project's trees to routing
+     - +2.017 (build 6)
+     - 0.00
+     - +0.261 (ss), +0.053 (ff), build 6
+     - 0
+     -
+     - 527 tree buffers, 509 hold buffers (build 6)
+     -
+   * - `11 <11-decap-spares-repair.rst>`_
+     - 86e42a8
+     - decap, spare clusters, repair rounds on extracted parasitics, ECO trial and rounds
+     - +1.847 (ECO rounds at 12.02 ns)
+     - 0.00
+     - +0.263 (ss), +0.052 (ff), router on extracted parasitics
+     - 0
+     -
+     - 16,135 decap, 846 spare cells; ECO trial touched 353 of 28,752
+     - 45.7% placed, 46.0% routed
+   * - `12 <12-release.rst>`_
+     - f226b99
+     - make record of release 1.1: base SIGNOFF PASS, ECO open on two tool rows
+     - +2.017 (base), +1.849 (ECO)
+     - 0.00
+     - +0.261 (ss), +0.053 (ff), both revisions
+     - 0
+     - 0
+     - 21,467 synthesized, 28,752 placed; ECO touched 0
+     - die 1,529.96 x 3,835.20 um, 46.0%

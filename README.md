@@ -9,36 +9,47 @@ macros. Software configures it and reads the buffer back over AXI4-Lite. It is o
 sky130hd block, `keighley_trc`, signed off at 80 MHz and, by timing ECO on the routed
 database, at 83.2 MHz.
 
-<img src="runs/07-routed.png" alt="routed layout" height="400">
+## Release 1.1
 
-## Release 1.0
+Release 1.1 is commit f226b99. It keeps the RTL (frozen at commit d6bac39), outline, pins,
+macros and power grid of release 1.0, builds both clock trees with the project's own script
+to the plan's Clock trees section, adds 750 pF of decap and 94 clusters of spare cells, and
+ends the route stage with repair rounds on parasitics extracted as sign-off extracts them. On
+that base the 83.2 MHz ECO rounds found nothing to repair. `make record` gave SIGNOFF PASS on
+`keighley_trc`; `keighley_trc_eco` passes every check but sign-off's `frozen` check and the
+touched-share goal that rests on it, which stop when the ECO's layout equals the base's. Those
+two stand in `signoff/pending` with reasons starting `tool:`, and `make eco-check` stands in for
+them (runs 10 to 13).
 
-Release 1.0 holds both revisions: the 80 MHz base and its 83.2 MHz ECO. The figures below
-come from commit 59d216b, where `make release` (the whole `make signoff` under
-sign-off's release bars) ran from a clean checkout and gave SIGNOFF PASS on `keighley_trc`
-and on `keighley_trc_eco`, with the project's own checks passing (run 09). The RTL is frozen
-at commit d6bac39, with die 1,529.96 x 3,835.20 um and core 1,509.72 x 3,813.44 um.
+Release 1.0 is commit 59d216b, from which `make signoff` still rebuilds it; its figures stand
+beside 1.1's below (run 09).
 
-| Target | Limit | 80 MHz base | Run | 83.2 MHz ECO | Run |
-|---|---|---|---|---|---|
-| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO | 12.5, 25 ns | 07, 09 | 12.02, 24.04 ns | 08, 09 |
-| Setup at ss_100C_1v60 with OCV | slack >= 0 | +2.269 ns, TNS 0 | 07, 09 | +1.870 ns, TNS 0 | 08, 09 |
-| Hold at ss, at ff | slack >= 0 | +0.370 ns, +0.043 ns | 07, 09 | +0.370 ns, +0.060 ns | 08, 09 |
-| ECO instances added, resized or moved | at most 3% | | | 2 of 26,968 (0.007%) | 08, 09 |
-| Utilization at RTL freeze (cells, taps and macros over the core) | 45% | 45.5% placed, 45.8% routed | 07 | 45.8% routed | 08 |
-| Standard cells and taps over the core less the macros and halos | none | 10.0% placed, 10.4% routed | 07 | | |
-| Die area | at most 5,868,000 um2 | 5,867,703 um2 | 07, 09 | 5,867,703 um2 | 08, 09 |
-| Static IR drop per rail | 3% | 0.067% (1.21 mV) | 07, 09 | 0.069% (1.25 mV) | 08, 09 |
-| Power, full-rate workload | none | 58.41 mW at 12.5 ns | 07, 09 | 59.94 mW at 12.02 ns | 08, 09 |
-| Max transition | 1.5 ns | no pin over | 07, 09 | no pin over | 08, 09 |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 nets | 07, 09 | 0 markers, clean, 0 nets | 08, 09 |
-| Sustained trace rate | 1.0 record per cycle | 1.0 (`bench_records_per_cycle`) | 07, 09 | same RTL | 09 |
-| Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | 07, 09 | same RTL | 09 |
-| Size | 46,000 cells (twice the corrected plan) | 21,467 after synthesis | 07, 09 | same netlist | 09 |
+| Target | Limit | 1.1 base | 1.1 ECO | 1.0 base | 1.0 ECO | Runs |
+|---|---|---|---|---|---|---|
+| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO | 12.5, 25 ns | 12.02, 24.04 ns | 12.5, 25 ns | 12.02, 24.04 ns | 09, 12 |
+| Setup at ss_100C_1v60 with OCV | slack >= 0 | +2.017 ns, TNS 0 | +1.849 ns, TNS 0 | +2.269 ns | +1.870 ns | 09, 12 |
+| Hold at ss, at ff | slack >= 0 | +0.261, +0.053 ns | +0.261, +0.053 ns | +0.370, +0.043 ns | +0.370, +0.060 ns | 09, 12 |
+| Mean clock insertion delay at ss, `clk_core`, `clk_cfg` | none | 2.640, 2.594 ns | same tree | 3.448, 3.396 ns | same tree | 09, 10 |
+| ECO instances added, resized or moved | at most 3% | | 0 of 28,752 | | 2 of 26,968 | 09, 12 |
+| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | 45.7% placed, 46.0% routed | same | 45.5%, 45.8% | same | 09, 11 |
+| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | same | 09, 12 |
+| Static IR drop per rail | 3% | 0.073% (1.32 mV) | 0.076% (1.37 mV) | 0.067% | 0.069% | 09, 12 |
+| Power, full-rate workload | none | 60.86 mW | 62.48 mW | 58.41 mW | 59.94 mW | 09, 12 |
+| Decap, spare cells | none | 750.0 pF in 16,135 cells; 94 clusters of 9 cells | same | none | none | 11 |
+| DRC, LVS, antennas | clean | clean (DRC 1,288 s, LVS 745 s) | clean (1,322 s, 732 s) | clean (1,301 s, 775 s) | clean | 09, 12 |
+| Sustained trace rate | 1.0 record per cycle | 1.0 | same RTL | 1.0 | same RTL | 12 |
+| Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | same RTL | same | same | 12 |
+| Size | 46,000 cells | 21,467 after synthesis | same netlist | same | same | 12 |
+
+The clock tree targets of release 1.1 that were missed (buffers at most 450, tree power at most
+6.5 mW, skew no worse than 0.315 ns, mean insertion delay at most 2.5 ns, hold buffers at most
+270) are listed with their best figures and causes in runs/, record 10.
 
 Mutant draws: the default draw and draw 2 catch 30 of 30 mutants and 20 of 20 control
 mutants; draw 3 catches 30 of 30 and 19 of 20, and its survivor is explained in
-`doc/verification.rst`. Nothing stands in `signoff/pending`.
+`doc/verification.rst`.
+
+<img src="runs/12-routed.png" alt="routed layout of release 1.1" height="400">
 
 ## Using it
 
@@ -58,6 +69,8 @@ flow scripts' platforms.
 | `make record` | Sign-off of both revisions, writing their figures to `runs/signoff.csv`, to be committed |
 | `make release` | `make signoff` under sign-off's release bars |
 | `make handoff` | Each revision's netlist, GDS, LEF, Liberty, SPEF, SDC, timing and IR reports into `build/handoff/` |
+| `make clock-report`, `make decap-report` | Insertion delay, skew and clock pin slew of both trees at every corner; decap cells, capacitance, leakage and plain sites, with a picture |
+| `make timing-compare` | The router's worst setup and hold per mode and corner against sign-off's, on sign-off's parasitics |
 
 `build/` holds every result and is never committed. Stages redo only when their inputs'
 content changes. A whole `make signoff` takes about 90 minutes, most of it in the two DRC runs.
@@ -75,7 +88,10 @@ content changes. A whole `make signoff` takes about 90 minutes, most of it in th
 
 The block is one flat level, so no flat timing across a hierarchy is needed. Beside the
 sign-off command, `make signoff` runs the project's own checks: the floorplan, pin and scan
-check on the placed and the routed block, the clock tree report (insertion delay and skew
-per clock and between the trees at every corner), the scan shift simulation through all 16
-chains of both revisions' netlists, the four-state reset simulation, and the ECO's count of
-touched instances and comparison of macros and supply wiring with the base.
+check on the placed and the routed block (with the spare clusters and the 100 um rule), the
+clock tree report (insertion delay and skew per clock and between the trees at every corner),
+the decap report, the scan shift simulation through all 16 chains of both revisions' netlists
+with a broken-netlist trial of the spare exemption, the four-state reset simulation, and the
+ECO's count of touched instances and comparison of macros and supply wiring with the base.
+Where sign-off's frozen check cannot judge an ECO that changed nothing, that count and
+comparison stand in for it, as `signoff/pending` says.
