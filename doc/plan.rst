@@ -607,7 +607,7 @@ Estimate
        - at most 270
        - 270
 
-  Two targets are out of reach with this structure. A leaf may carry at most about 20
+  The buffer and power targets are out of reach with this structure. A leaf may carry at most about 20
   registers as ``clkbuf_16``, or 12 as ``clkbuf_8``, before the clock pin slew passes 150 ps
   at tt, and the cut leaves average about 15 registers, so the leaves alone are about 390
   with the banks' own. A bank gate cannot stand in for a leaf, since its output gave up to
@@ -618,8 +618,17 @@ Estimate
   3.5 mW for ``clk_core``. ``clk_cfg`` runs at 40 MHz with most of its registers behind gates
   that are closed in the workload and adds about 1 mW. That is 9 to 10 mW, against 6.5 mW;
   only ``clkbuf_8`` leaves of at most 12 registers would bring it down, at about 100 more
-  leaves. Both trees have the same stages, so the balance buffers at the roots only trim the
-  difference.
+  leaves, which the buffer target forbids. Both trees have the same stages, so the balance
+  buffers at the roots only trim the difference.
+
+  The built trees (runs/, record 10) show that the delay and skew targets also pull against
+  each other on this floorplan. The latest registers sit in the strip east of the column and in
+  the far channels, 1.5 mm and more from the root, and arrive at about 2.95 ns at ss however the
+  stages are sized. Holding the skew to 0.315 ns means delaying every other register to within
+  0.315 ns of them, which puts the mean near 2.8 ns; leaving the near registers early gave a mean
+  of 2.54 and 2.45 ns with 0.63 and 0.96 ns of skew (build 3). The kept build balances toward the
+  mean and ends at 2.64 and 2.59 ns with 0.51 and 0.45 ns of skew. The hold buffers follow the
+  skew and the capture band: 107 of 509 chains start at ``core_obs`` inputs.
 
   A probe of the stock builder on the 1.0 stitched placement, with the SRAM gates left out,
   gave mean insertion delays of 2.6 to 4.8 ns at ss with wires estimated from the placement.
