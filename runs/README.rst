@@ -138,3 +138,14 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 21,467 synthesized, 28,752 placed; ECO touched 0
      - die 1,529.96 x 3,835.20 um, 46.0%
+   * - `13 <13-release-clean.rst>`_
+     - f226b99
+     - release 1.1: make release from a clean checkout; base SIGNOFF PASS, ECO FAIL on the two
+       open tool rows under the release bars
+     - +2.017 (base), +1.849 (ECO)
+     - 0.00
+     - +0.261 (ss), +0.053 (ff), both revisions
+     - 0
+     - 0
+     - 21,467 synthesized, 28,752 placed; ECO touched 0
+     - die 1,529.96 x 3,835.20 um, 46.0%
