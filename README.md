@@ -19,7 +19,9 @@ that base the 83.2 MHz ECO rounds found nothing to repair. `make record` gave SI
 `keighley_trc`; `keighley_trc_eco` passes every check but sign-off's `frozen` check and the
 touched-share goal that rests on it, which stop when the ECO's layout equals the base's. Those
 two stand in `signoff/pending` with reasons starting `tool:`, and `make eco-check` stands in for
-them (runs 10 to 13).
+them. `make release` from a clean checkout of f226b99 gave SIGNOFF PASS on the base under the
+release bars, and stopped on the ECO's two open rows, which those bars do not allow, so the
+83.2 MHz revision of release 1.1 is not signed off (runs 10 to 13).
 
 Release 1.0 is commit 59d216b, from which `make signoff` still rebuilds it; its figures stand
 beside 1.1's below (run 09).
