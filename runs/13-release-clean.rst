@@ -57,6 +57,14 @@ Sign-off of the ECO revision, under the release bars:
    figures: ... power_mw=62.483 period_ns=12.02 setup_slack_ns=1.8494 hold_slack_ns=0.053261
    SIGNOFF FAIL keighley_trc_eco (not signed off): 29 passed; failed: frozen, goals; not applicable: rebuilt, levels, faults
 
+Sign-off of the ECO revision again in the same clone, without the release bars:
+
+.. code-block:: text
+
+   PASS  lvs          10 of 10 items passed, 798 s
+   PASS  drc          3 of 3 items passed, 1385 s
+   SIGNOFF OPEN keighley_trc_eco (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, levels, faults
+
 So ``make release`` ended with an error after the base passed: the two rows that
 ``signoff/pending`` holds for the ECO are open, and the release bars allow none. Every other
 check of the ECO revision passed, the figures of both revisions equal those of record 12
