@@ -72,5 +72,19 @@ within sign-off's 2%, and ``make handoff``, run after it, wrote both revisions' 
 (30 files each). The DRC and LVS times of the ECO (1,508 s and 842 s) are within 1.5 times
 those of release 1.0 (1,333 s and 822 s for its ECO, 1,301 s and 775 s for its base).
 
-Not run in this session: ``make signoff`` of release 1.0 (commit 59d216b), which run 09 last
-built.
+Release 1.0 again
+-----------------
+
+``make signoff`` then ran in a fresh clone of commit 59d216b, next to the present lock (which now
+holds the testbench as well), with an empty build folder:
+
+.. code-block:: text
+
+   LOCK PASS                                                                  (signoff lock)
+   SIGNOFF PASS keighley_trc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 1505 s                             (ECO revision)
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS keighley_trc_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Its record checks compared the figures with that commit's ``runs/signoff.csv`` and found them
+within 2%, so release 1.0 still rebuilds from its commit.

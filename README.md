@@ -23,8 +23,9 @@ them. `make release` from a clean checkout of f226b99 gave SIGNOFF PASS on the b
 release bars, and stopped on the ECO's two open rows, which those bars do not allow, so the
 83.2 MHz revision of release 1.1 is not signed off (runs 10 to 13).
 
-Release 1.0 is commit 59d216b, from which `make signoff` rebuilds it (last run in run 09, not
-again since the lock grew to hold the testbench); its figures stand beside 1.1's below.
+Release 1.0 is commit 59d216b, from which `make signoff` rebuilds it: a clean checkout of that
+commit, next to the present lock, gave SIGNOFF PASS on both of its revisions again (run 13). Its
+figures stand beside 1.1's below.
 
 | Target | Limit | 1.1 base | 1.1 ECO | 1.0 base | 1.0 ECO | Runs |
 |---|---|---|---|---|---|---|
