@@ -198,9 +198,10 @@ reviewers given only the requirements and the plan.
      - The rows held fill cells only, so no charge stood near the cells within a cycle but
        their own and the grid's.
      - Moderate
-     - 750 pF of decap is placed before detailed routing by the plan's Decoupling cells
+     - 1,400 pF of decap is placed before detailed routing by the plan's Decoupling cells
        section, with 40% of every bin's free sites left as fill.
-     - ``make decap-report`` and sign-off's DRC, LVS and IR checks (runs/, records 11 and 12)
+     - ``make decap-report`` and sign-off's DRC, LVS and IR checks (runs/, records 11, 12
+       and 14)
    * - U3
      - No spare cells stood in the rows, so a logic fix needed new masks from the cell layers
        up.
@@ -279,10 +280,10 @@ reviewers given only the requirements and the plan.
      - The decap size left out part of the charge at the edge (60% rather than half, and the
        macros' own), which would give about 1,240 pF.
      - Moderate
-     - None in this release. The block keeps 750 pF, because DRC and LVS time must stay
-       within 1.5 times that of release 1.0, and sign-off checks only the static drop. The
-       larger figure stays an open item.
-     - ``make decap-report``, sign-off's DRC and LVS times (runs/, record 12)
+     - Fixed. The size counts 60% of the cells' charge and half of the macros' at the edge,
+       which gives 1,400 pF, and the block holds 1,400 pF. The 750 pF of the first 1.1 build
+       had left DRC and LVS time where release 1.0 had them.
+     - ``make decap-report``, sign-off's DRC and LVS times (runs/, record 14)
    * - V9
      - The ECO's 3% count and the frozen comparison did not say how decap counts.
      - Serious

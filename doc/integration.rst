@@ -314,7 +314,7 @@ Open items
 ----------
 
 Chip-level timing on these views has not been run. The block holds 94 clusters of spare cells
-(``spare_c*``, each with a tie cell ``spare_tie_c*``) and 750 pF of decap cells (``decap_*``) for
+(``spare_c*``, each with a tie cell ``spare_tie_c*``) and 1,400 pF of decap cells (``decap_*``) for
 later fixes; a metal-only change finds them by those names (*keighley-trc plan*, sections
 Decoupling cells and Spare cells). The Liberty views are OpenROAD timing
 models of the routed block, whose arcs were not compared with flat timing of the block at a

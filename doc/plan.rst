@@ -660,19 +660,19 @@ Size
   Sign-off's power check gives 38.4 mW for the standard cells at the workload, about 150 pF
   switched per cycle at 1.8 V and 80 MHz, or 270 pC. The clock tree and the flip-flops are 60%
   of that power, and they switch within about a nanosecond of the clock edge, before the grid
-  can deliver charge from the supply pins. If half the charge of a cycle is drawn in that
-  nanosecond and the local droop is held to 10% of the supply, the decap must hold
-  0.5 x 150 pF x 1.8 V / 0.18 V = 750 pF. Each cell's capacitance is its gate area (poly over
-  diffusion in the kit's layout) times 8.32 fF/um2, the oxide capacitance of the 4.148 nm
-  gate oxide of the 1.8 V devices: 55.9 fF for ``decap_12``, 34.1 for ``decap_8``, 23.3 for
-  ``decap_6``, 12.4 for ``decap_4`` and 7.0 for ``decap_3``. 750 pF is about 13,400
-  ``decap_12``, or 0.20 mm2. Only ``decap_12``, ``decap_8`` and ``decap_6`` are used, because
-  the smaller ones add cells, and so DRC and LVS time, for little capacitance.
+  can deliver charge from the supply pins. The eight SRAM macros draw 25.6 mW at the workload
+  (runs/, record 13), about 99 pF a cycle, most of it in the access that follows their clock
+  edge, and half of it is counted at the edge. With the local droop held to 10% of the supply,
+  the decap must hold (0.6 x 150 pF + 0.5 x 99 pF) x 1.8 V / 0.18 V = 1,400 pF. Each cell's
+  capacitance is its gate area (poly over diffusion in the kit's layout) times 8.32 fF/um2,
+  the oxide capacitance of the 4.148 nm gate oxide of the 1.8 V devices: 55.9 fF for
+  ``decap_12``, 34.1 for ``decap_8``, 23.3 for ``decap_6``, 12.4 for ``decap_4`` and 7.0 for
+  ``decap_3``. 1,400 pF is about 25,000 ``decap_12``, or 0.37 mm2, an eighth of the free
+  sites. Only ``decap_12``, ``decap_8`` and ``decap_6`` are used, because the smaller ones add
+  cells, and so DRC and LVS time, for little capacitance.
 
-  Taking 60% of the charge at the edge, as the share of the tree and the flip-flops suggests,
-  and adding the macros' own charge at their clock edges gives about 1,240 pF. The block keeps
-  750 pF, since the DRC and LVS times bind and sign-off checks only the static drop, so the
-  larger figure stays an open item.
+  Release 1.1 was first built with 750 pF, from half the cells' charge alone. The larger
+  figure takes in the share of the tree and the flip-flops and the macros' own charge.
 
 Placement
   The rows are cut into bins of 50 x 50 um. The capacitance is shared among the bins in
@@ -684,7 +684,7 @@ Placement
 
 Cost
   The kit's Liberty gives each decap cell 3.0 to 3.8 pW of leakage at ss and 3.2 pW at tt, so
-  13,400 cells add about 50 nW. That figure leaves out the gate-oxide leakage, which the
+  about 30,000 cells add about 100 nW. That figure leaves out the gate-oxide leakage, which the
   Liberty does not model. The decap adds devices but no nets, so DRC and LVS take somewhat
   longer, and both must stay within 1.5 times the run times of release 1.0 (1,301 s and
   775 s). The utilization figures leave decap and fill out.

@@ -206,7 +206,7 @@ set decap_cells {
     sky130_fd_sc_hd__decap_8  34.1
     sky130_fd_sc_hd__decap_6  23.3
 }
-set decap_target_pf 750.0
+set decap_target_pf 1400.0
 set decap_bin 50.0
 set decap_free_share 0.4
 set decap_clock_reach 10.0
