@@ -229,7 +229,7 @@ proc stage_cells {clock stage} {
 # Size the cells of each stage, from the trunks down, so that the registers below each one arrive
 # closest to the mean late arrival of its clock at the slow corner, on the parasitics loaded now
 # A leaf of more than clock_leaf_small registers keeps a size that holds the clock pin slew, and the
-# roots keep theirs.
+# roots keep theirs. No size but the largest may leave a register clock pin above clock_sink_slew.
 proc balance_tree {clock label} {
     set target [late_clock_mean $clock]
     foreach stage {trunk branch twig leaf} {
@@ -253,6 +253,8 @@ proc balance_tree {clock label} {
             set best_error Inf
             foreach master $masters {
                 replace_cell $cell $master
+                if {$master ne [lindex $masters end] &&
+                    [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]] > $::clock_sink_slew} continue
                 set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
                 set error [expr {abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target)}]
                 if {$error < $best_error} {

@@ -164,6 +164,9 @@ set clock_leaf_small 12
 set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_16}
 set clock_small_leaf_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_leaf_tiny 2
+# Clock pin slew at ss that balancing may not exceed, in ns; the slew at tt is about 0.6 of that at ss,
+# which keeps it under sign-off's 150 ps
+set clock_sink_slew 0.24
 set clock_tiny_leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_gate_sizes {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
 # A twig whose registers arrive this much before the clock's mean, in ns, gets a pad buffer
