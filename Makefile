@@ -154,7 +154,8 @@ endef
 
 # Route in detail and fill the rows, then repair timing on extracted parasitics
 # The repair is an ECO round at the base clock: it balances the clock trees again and holds the flow's hold
-# margin on the parasitics that sign-off extracts, which the global routes only estimate.
+# margin on the parasitics that sign-off extracts, which the global routes only estimate. Unlike the ECO, it
+# may resize and move the cells that it starts from, and it keeps the decap where it is.
 BASE_CORE_PERIOD := 12.5
 route: build/route/$(DESIGN).def
 
@@ -164,7 +165,7 @@ build/route/stamp: build/grt/$(DESIGN).def flow/route.tcl flow/extract.tcl eco/e
 
 build/route/$(DESIGN).def: build/route/stamp
 	$(call run_stage,route,$(PINNED) $(PNR) flow/route.tcl)
-	$(call repair_rounds,build/route/repair,build/route/routed.odb,build/route/routed.def,$(BASE_CORE_PERIOD),$(ECO_MAX_ROUNDS),build/route/$(DESIGN),ECO_BALANCE=1)
+	$(call repair_rounds,build/route/repair,build/route/routed.odb,build/route/routed.def,$(BASE_CORE_PERIOD),$(ECO_MAX_ROUNDS),build/route/$(DESIGN),ECO_BALANCE=1 ECO_FROZEN=0)
 
 build/route/$(DESIGN).v: build/route/$(DESIGN).def
 
@@ -410,6 +411,32 @@ eco-check-broken: build/eco/$(DESIGN).def scripts/eco_break.py scripts/eco_chang
 		if [ $$status -ne 1 ]; then echo "eco-check-broken: $$check ended with exit $$status on the ECO broken by '$$fault'"; exit 1; fi; \
 		echo "eco-check-broken: $$check failed on the ECO broken by '$$fault', as it must"; \
 	done
+
+# Run one ECO round on the base at the ECO clock with the hold margin raised, so that it adds buffers, and
+# count what it touched; the result is a trial and goes no further
+ECO_TRIAL_HOLD_MARGIN := 0.15
+.PHONY: eco-trial
+eco-trial: $(ECO_BASE_DEF) eco/eco_round.tcl flow/extract.tcl eco/settings.tcl scripts/eco_changes.py $(FLOW_COMMON)
+	$(call repair_rounds,build/eco_trial,build/route/$(DESIGN).odb,$(ECO_BASE_DEF),$(ECO_CORE_PERIOD),1,build/eco_trial/$(DESIGN),ECO_HOLD_MARGIN=$(ECO_TRIAL_HOLD_MARGIN))
+	python3 scripts/eco_changes.py $(ECO_BASE_DEF) build/eco_trial/$(DESIGN).def --limit $(ECO_TOUCH_LIMIT) \
+		--table build/eco_trial/changes.txt
+
+# Run the trial again with decap in every plain site of six or more, so that the new cells can only land
+# on decap, and see the round clear decap under them and route clean
+.PHONY: eco-trial-dense
+eco-trial-dense: $(ECO_BASE_DEF) eco/trial_decap.tcl eco/eco_round.tcl flow/extract.tcl eco/settings.tcl \
+	scripts/eco_changes.py $(FLOW_COMMON)
+	@mkdir -p build/eco_dense
+	TRIAL_START_DB=build/route/$(DESIGN).odb TRIAL_OUT_PREFIX=build/eco_dense/start $(PINNED) $(PNR) \
+		eco/trial_decap.tcl > build/eco_dense/trial_decap.log 2>&1 || { tail -20 build/eco_dense/trial_decap.log; exit 1; }
+	@grep "trial decap:" build/eco_dense/trial_decap.log
+	$(call repair_rounds,build/eco_dense/rounds,build/eco_dense/start.odb,build/eco_dense/start.def,$(ECO_CORE_PERIOD),1,build/eco_dense/$(DESIGN),ECO_HOLD_MARGIN=$(ECO_TRIAL_HOLD_MARGIN))
+	python3 scripts/eco_changes.py $(ECO_BASE_DEF) build/eco_dense/$(DESIGN).def --limit $(ECO_TOUCH_LIMIT) \
+		--table build/eco_dense/changes.txt
+	@cleared=$$(sed -n 's/^eco round 1: .* \([0-9]*\) decap cells cleared.*/\1/p' build/eco_dense/rounds/rounds.txt); \
+	if [ -z "$$cleared" ] || [ "$$cleared" -eq 0 ]; then \
+		echo "eco-trial-dense: the round cleared no decap, so the clearing was not exercised"; exit 1; fi; \
+	echo "eco-trial-dense: the round cleared $$cleared decap cells under its new cells and routed clean"
 
 # Gather the views and the sign-off reports of both revisions, each from a sign-off of its own layout
 handoff: gds views eco

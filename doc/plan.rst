@@ -803,7 +803,7 @@ Timing ECO
 The netlist freezes at 80 MHz, and the 80 MHz database is delivered as well. The
 83.2 MHz revision is reached by timing ECO rounds on the routed database, with ``clk_core``
 at 12.02 ns and ``clk_cfg`` at 24.04 ns. The outline, macros, pins, power grid and clock tree
-stay frozen, and no function changes. A round may resize, buffer or move cells, then route
+stay frozen, and no function changes. A round may resize cells and add buffers, then route
 the touched nets again, and at most 3% of the base database's instances may be added,
 resized or moved across all rounds. Each round's WNS, TNS and instance count go into the run
 table.
@@ -822,8 +822,16 @@ RTL and scripts. Each round extracts the parasitics of its start at ss (maximum 
 slack at ss and the hold slack at ss and ff all reach their repair margins (0 and 0.05 ns,
 the base flow's hold margin). Otherwise it repairs setup by sizing and then by sizing and
 buffers, and hold at the ends under the margin, with cell moves, rebuilt logic and buffer
-removal left out. Only the changed cells are legalized, the other cells being locked, and
-only their nets are routed again. Antennas are repaired and the rows filled again. At most
+removal left out. The cells of the start are locked while hold and slew are repaired,
+because the hold repair otherwise moves cells beside its new buffers to make room (8 base
+cells in a trial round, runs/, record 14), so the ECO repairs hold with buffers alone. Only
+the changed cells are legalized, the other cells being locked, and only their nets are routed
+again. Antennas are repaired and the rows filled again. At most
 three rounds repair, and the stage fails if timing still misses after them. No RTL or test
 patch is needed, since the function does not change. The rounds of the ECO revision are in
 runs/, record 08.
+
+``make eco-trial`` runs one round on the base at 12.02 ns with the hold margin raised to
+0.15 ns, so that the round adds buffers, and counts what it touched. ``make eco-trial-dense``
+first puts decap into every plain site of six or more, so that the new cells can only land on
+decap, and fails unless the round clears decap under them and still routes clean.

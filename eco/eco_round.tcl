@@ -193,6 +193,37 @@ proc clear_decap {} {
 }
 set decap_removed 0
 
+# Put back each decap cell that the repairs' cells left free, and count the others as cleared
+proc restore_decap {} {
+    set spans {}
+    foreach inst [concat {*}[dict values [changed_instances]]] {
+        set box [$inst getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    foreach entry $::decap_saved {
+        lassign $entry name master x y orient
+        set end [expr {$x + [$master getWidth]}]
+        set covered 0
+        if {[dict exists $spans $y]} {
+            foreach span [dict get $spans $y] {
+                if {[lindex $span 0] < $end && $x < [lindex $span 1]} {
+                    set covered 1
+                    break
+                }
+            }
+        }
+        if {$covered} {
+            incr ::decap_removed
+            continue
+        }
+        set inst [odb::dbInst_create $::block $master $name]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+}
+
 # Legalize only the cells that the repair added or changed
 # Every other movable cell is locked for the legalizer, so that none of them moves to make room.
 proc legalize_changed {} {
@@ -262,18 +293,49 @@ proc route_changed {label} {
 # Cell moves, pin swaps, clones, rebuilt logic and buffer removal are kept out, so that every change is a
 # size or a buffer. The last gasp is left out too, because it may change the clock tree.
 remove_fillers
+
+# In the ECO, take the decap out while the repairs place their cells, keeping each one's place
+# The repairs place cells in plain sites only, so without this a cell could never land on decap.
+set frozen_start [expr {![info exists ::env(ECO_FROZEN)] || $::env(ECO_FROZEN)}]
+set decap_saved {}
+if {$frozen_start} {
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![dict exists $decap_cells [$master getName]]} continue
+        lassign [$inst getLocation] x y
+        lappend decap_saved [list [$inst getName] $master $x $y [$inst getOrient]]
+        odb::dbInst_destroy $inst
+    }
+}
 global_route -start_incremental
 set frozen_moves [concat {-skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp} $eco_repair_options]
 if {[dict get $before setup] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin {*}$eco_sizing_options {*}$frozen_moves
     repair_timing -setup -setup_margin $eco_setup_margin {*}$frozen_moves
 }
+
+# In the ECO, lock the cells of the start while hold and slew are repaired
+# The hold repair otherwise moves cells beside its new buffers to make room, with cell moves skipped or
+# not, and a moved cell breaks the frozen placement. A locked cell is not resized, so the repair buffers.
+set start_locked {}
+foreach inst [$block getInsts] {
+    if {$frozen_start && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend start_locked $inst
+    }
+}
 foreach mode {shift func} {
     read_mode $mode
     repair_timing -hold -hold_margin $eco_hold_margin {*}$eco_hold_options {*}$frozen_moves
 }
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+foreach inst $start_locked {
+    $inst setPlacementStatus PLACED
+}
 legalize_changed
+if {$frozen_start} {
+    restore_decap
+}
 set unrouted [unroute_changed]
 global_route -end_incremental -allow_congestion
 stage_banner "eco round $round: $unrouted nets of changed cells routed again"
