@@ -325,7 +325,7 @@ timing-compare: build/route/$(DESIGN).def scripts/timing_compare.py scripts/timi
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-broken clock-report scan-shift scan-check-broken \
-	decap-report xcheck eco-check eco-check-broken
+	decap-report xcheck eco-check eco-check-broken eco-trial eco-trial-dense
 
 signoff: gds views eco $(OWN_CHECKS)
 	$(MAKE) scan-shift SCAN_NETLIST=build/eco/$(DESIGN).v

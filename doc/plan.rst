@@ -632,6 +632,13 @@ Estimate
   mean and ends at 2.64 and 2.59 ns with 0.51 and 0.45 ns of skew. The hold buffers follow the
   skew and the capture band: 107 of 509 chains start at ``core_obs`` inputs.
 
+  Clocking the capture band early attacks those chains. With leaves and twigs of its own, fed
+  straight from the trunks and balanced toward 0.2 ns before the mean, the band arrived 0.115 ns
+  early at ss, the hold buffers fell to 322 and the skew to 0.42 and 0.44 ns, but the means rose
+  to 2.79 and 2.81 ns, the tree buffers to 584 and the tree power to 10.85 mW, with 65 pad
+  buffers in ``clk_core`` instead of 14 (runs/, record 14). That trades the delay, buffer
+  and power targets for the skew and hold targets, so the trees stay as built above.
+
   A probe of the stock builder on the 1.0 stitched placement, with the SRAM gates left out,
   gave mean insertion delays of 2.6 to 4.8 ns at ss with wires estimated from the placement.
   Its top levels drove one or two buffers each over the whole span of the sinks, and its bank
@@ -812,8 +819,9 @@ The ECO has a separate sign-off configuration with the same limits, the tighter 
 frozen table on the base routed database (ports, pins, outline, clock tree, logic and
 placement, with the decap cells as its one exception) and the 3% goal. The supply wiring is
 not covered by that table, so a project script compares it and the macros with the base
-database. A round takes out the decap under each cell that it adds or resizes and fills the
-rows again afterwards; decap, fill and taps count in neither side of the 3%. To keep the ECO small, the base flow
+database. A round takes the decap out while it repairs, puts back each decap cell that no new
+or resized cell covers, and fills the rows again afterwards; decap, fill and taps count in
+neither side of the 3%. To keep the ECO small, the base flow
 repairs toward 12.02 ns wherever that costs no area.
 
 ``make eco`` runs the rounds on the base routed database, which make rebuilds from the frozen

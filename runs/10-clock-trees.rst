@@ -187,4 +187,5 @@ The causes, from the arrival of every register by leaf and the hold buffers by s
 Three structures were built to the end (builds 3, 5 and 6). The next change is ``clkbuf_8``
 leaves of at most 12 registers with a tree of six stages, which trades 0.4 ns of insertion
 delay for the power and hold targets, and clocking the capture band before the mean, which
-the 3.8 ns input budget allows. Neither was run.
+the 3.8 ns input budget allows. The first was not run; the second was built twice (builds 7
+and 8 in record 14) and not kept.

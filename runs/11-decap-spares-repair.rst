@@ -101,8 +101,9 @@ The trial round at 12.02 ns with the hold margin raised to 0.15 ns, on the 1.1 b
 The new buffers went into plain sites, so no decap had to be cleared, and the clearing under
 new cells was not exercised. Seven base cells moved (``hold6936``, ``hold7057``, ``hold7185``,
 ``hold7303``, ``hold7305`` and two more), which the ECO's frozen placement check would fail;
-their move came from a step other than the locked legalization and is not explained. ``make
-eco`` itself at the 0.05 ns margin found nothing to repair:
+their move came from a step other than the locked legalization and is not explained here
+(record 14 traces it to the hold repair). ``make eco`` itself at the 0.05 ns margin found
+nothing to repair:
 
 .. code-block:: text
 

@@ -149,3 +149,14 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 21,467 synthesized, 28,752 placed; ECO touched 0
      - die 1,529.96 x 3,835.20 um, 46.0%
+   * - `14 <14-decap-capture-eco-lock.rst>`_
+     - 24631b7
+     - decap at 1,400 pF, two builds with an early capture band, ECO rounds that lock the base
+       and may clear decap; make record: base SIGNOFF PASS, ECO open on the two tool rows
+     - +2.014 (base), +1.846 (ECO)
+     - 0.00
+     - +0.264 (ss), +0.052 (ff), both revisions
+     - 0
+     - 0
+     - 28,758 placed; 29,690 decap; ECO trial touched 353, moved 0
+     - die 1,529.96 x 3,835.20 um, 46.0%
