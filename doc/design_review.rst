@@ -3,12 +3,12 @@ keighley-trc design review
 
 Before design work the plan was checked against the requirements by working concrete cases
 through it: budgets across the clocks and corners, pins against the floorplan, power, and the
-design's own hazards. Each row below is a fault shown by a failing case, and the fix is now
-part of the plan (*keighley-trc plan*) or of the interface specification (*keighley-trc
-interface*). Rows R1 to R12 come from the review of the plan, rows S1 to S4 from a second
-reading of the plan, and rows T1 and T2 from changes to the specification that later runs
-called for, which were reviewed in the same way. Rows U1 to U5 are the findings on release 1.0
-behind release 1.1, and rows V1 to V12 come from the review of the plan's Clock trees,
+design's own hazards. Each row below is a fault shown by a failing case, and the fix is now part
+of the plan (*keighley-trc plan*) or of the interface specification (*keighley-trc interface*).
+Rows R1 to R12 come from the review of the plan, rows S1 to S4 from a second reading of the
+plan, and rows T1 and T2 from changes to the specification that later runs called for, which
+were reviewed in the same way. Rows U1 to U7 are the findings on release 1.0 behind release 1.1
+and on its first build, and rows V1 to V12 come from the review of the plan's Clock trees,
 Decoupling cells and Spare cells sections, held before the first run of the 1.1 flow by
 reviewers given only the requirements and the plan.
 
@@ -224,6 +224,22 @@ reviewers given only the requirements and the plan.
      - The route stage ends with repair rounds on parasitics extracted per corner, read ahead
        of the constraints as sign-off reads them, with the 0.05 ns margin.
      - Sign-off hold at ff, and ``make timing-compare`` (runs/, records 11 and 12)
+   * - U6
+     - A trial ECO round at a 0.15 ns hold margin moved 7 to 8 base cells, which the frozen
+       placement forbids: the hold repair moves cells beside its new buffers, with cell moves
+       skipped or not.
+     - Serious
+     - The ECO rounds lock the start's cells while hold and slew are repaired, so the repair
+       adds buffers and moves and resizes nothing.
+     - ``make eco-trial``: 353 added, 0 moved (runs/, record 14)
+   * - U7
+     - The repairs place their cells in plain sites only, so the ECO's clearing of decap under
+       new cells never ran, and with decap in every plain site the round found room for 41 of
+       its buffers and missed its margin.
+     - Moderate
+     - The ECO rounds take the decap out while they repair and put back each decap cell that
+       no new cell covers.
+     - ``make eco-trial-dense``: 360 decap cells cleared, routed clean (runs/, record 14)
    * - V1
      - The plan balanced the two trees only at their roots, while stage loads within its own
        limits differ by about 0.47 ns between a light and a full path.

@@ -73,7 +73,7 @@ chip's clock tree must hold it.
 Each clock port feeds a tree that is built inside the block, five stages deep to every
 register (*keighley-trc plan*, section Clock trees). The insertion delay below is the clock
 arrival at the block's registers, from the port, on the extracted routed block of release 1.1
-(``make clock-report``, runs/, records 10 and 12). The SRAM clock pins sit behind clock gates
+(``make clock-report``, runs/, records 10 and 14). The SRAM clock pins sit behind clock gates
 and are clocked 0.17 to 0.35 ns before the registers.
 
 .. list-table::
@@ -84,15 +84,15 @@ and are clocked 0.17 to 0.35 ns before the registers.
      - ``clk_cfg`` min to max (ns)
      - SRAM clock pins (ns)
    * - ss_100C_1v60, max RC
-     - 2.467 to 2.979 (mean 2.640)
-     - 2.487 to 2.941 (mean 2.594)
+     - 2.467 to 2.978 (mean 2.643)
+     - 2.487 to 2.941 (mean 2.596)
      - 2.091 to 2.439
    * - tt_025C_1v80, nominal RC
-     - 1.354 to 1.686 (mean 1.474)
-     - 1.350 to 1.580 (mean 1.418)
+     - 1.354 to 1.685 (mean 1.475)
+     - 1.350 to 1.580 (mean 1.419)
      - 1.132 to 1.311
    * - ff_n40C_1v95, min RC
-     - 0.887 to 1.108 (mean 0.972)
+     - 0.887 to 1.108 (mean 0.973)
      - 0.889 to 1.026 (mean 0.935)
      - 0.728 to 0.852
 
@@ -107,7 +107,7 @@ arc from ``clk_core`` to ``core_halt`` in the slow view (``keighley_trc_slow.lib
 1.1 gives a rise delay of 3.463 ns at a clock slew of 0 ns and the smallest load (1.1 fF), of
 which about 2.6 ns is the tree and the rest the flip-flop and the output buffer (release 1.0:
 4.154 ns). The views are written with the extracted parasitics read ahead of the constraints,
-as sign-off reads them (runs/, record 12):
+as sign-off reads them (runs/, records 12 and 14):
 
 .. code-block:: text
 
@@ -117,7 +117,7 @@ as sign-off reads them (runs/, record 12):
        related_pin : "clk_core";
        timing_type : rising_edge;
        cell_rise(template_5) {
-         values("3.46271,3.48273,3.53514,4.39931,7.04353", ...
+         values("3.46276,3.48277,3.53518,4.39936,7.04358", ...
 
 Both clocks are constrained with a 50% duty cycle. The read data of the buffer macros are
 captured half a ``clk_core`` cycle after its falling edge, so a large duty-cycle error at
@@ -314,8 +314,8 @@ Open items
 ----------
 
 Chip-level timing on these views has not been run. The block holds 94 clusters of spare cells
-(``spare_c*``, each with a tie cell ``spare_tie_c*``) and 1,400 pF of decap cells (``decap_*``) for
-later fixes; a metal-only change finds them by those names (*keighley-trc plan*, sections
+(``spare_c*``, each with a tie cell ``spare_tie_c*``) and 1,400 pF of decap cells
+(``decap_*``) for later fixes; a metal-only change finds them by those names (*keighley-trc plan*, sections
 Decoupling cells and Spare cells). The Liberty views are OpenROAD timing
 models of the routed block, whose arcs were not compared with flat timing of the block at a
 top level. The SRAM macros have a typical Liberty view only, so every figure that rests on

@@ -560,9 +560,9 @@ Balance
   its clock at ss. A leaf of more than 12 registers stays ``clkbuf_16``, and only a leaf of at
   most 2 may take ``clkbuf_4``, which keeps the clock pin slew under 150 ps at tt. No size but
   the largest may leave a register clock pin over 0.24 ns of slew at ss, about 0.14 ns at tt,
-  since a resize in the first repair round once gave 154 ps at tt behind a small leaf. A twig or
-  leaf whose registers still arrive over 0.1 ns early gets a pad buffer in front of it, sized
-  toward the mean, where that brings it closer. The earlier tree is then delayed at its root by
+  since a resize in the first repair round once gave 154 ps at tt behind a small leaf (runs/,
+  record 14). A twig or leaf whose registers still arrive over 0.1 ns early gets a pad buffer
+  in front of it, sized toward the mean, where that brings it closer. The earlier tree is then delayed at its root by
   balance buffers while each brings the means at least 10 ps closer. The global route stage sizes
   the stages and the balance buffers again on the global routes, and the first repair round after
   detailed routing does so once more on the parasitics extracted as sign-off extracts them. Every

@@ -204,7 +204,23 @@ The DRC and LVS times stay within 1.5 times those of run 09 (1,951 s and 1,162 s
 deck itself ran from 05:11:00 to 05:32:24 on the base (1,284 s, from the times of its files);
 sign-off's figure also holds the time that the check waited for the checked GDS. Utilization
 is unchanged, 45.7% placed and 46.0% routed (``make check-floorplan-routed``), since decap is
-left out of it.
+left out of it. The routed picture is ``14-routed.png``.
+
+Flow against sign-off
+---------------------
+
+``make timing-compare`` on build 9, with sign-off's parasitics and case analysis of the record
+run, agrees within 1 ps in every mode and corner, on the same endpoints (the worst setup at
+``u_capture.obs_trigger_q[89]`` and the worst hold at ``u_capture.obs_trigger_q[73]`` in func,
+and the shift-mode path into ``u_axi_slave.wdata_q[29]`` at ff):
+
+.. code-block:: text
+
+   timing_compare: func ss_100C_1v60 setup: flow 2.0135 ns, sign-off 2.0141 ns, -0.6 ps
+   timing_compare: func ss_100C_1v60 hold: flow 0.2647 ns, sign-off 0.2643 ns, +0.4 ps
+   timing_compare: func ff_n40C_1v95 hold: flow 0.0550 ns, sign-off 0.0550 ns, +0.0 ps
+   timing_compare: shift ff_n40C_1v95 hold: flow 0.0521 ns, sign-off 0.0524 ns, -0.3 ps
+   timing_compare: 12 comparisons, 0 over 10 ps, table in build/timing_compare/comparison.rst
 
 Not checked
 -----------

@@ -160,3 +160,14 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 28,758 placed; 29,690 decap; ECO trial touched 353, moved 0
      - die 1,529.96 x 3,835.20 um, 46.0%
+   * - `15 <15-release-clean.rst>`_
+     - d405853
+     - release 1.1: make release from a clean checkout; base SIGNOFF PASS, ECO FAIL on the two
+       open tool rows under the release bars
+     - +2.014 (base), +1.846 (ECO)
+     - 0.00
+     - +0.264 (ss), +0.052 (ff), both revisions
+     - 0
+     - 0
+     - 21,467 synthesized, 28,758 placed; ECO touched 0
+     - die 1,529.96 x 3,835.20 um, 46.0%
