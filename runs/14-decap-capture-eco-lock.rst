@@ -79,9 +79,10 @@ none. Sign-off holds port registers within 0.5 ns of the mean, so the band was b
      - kept
 
 Build 8 met neither the skew nor the hold-buffer target, and moved the delay, buffer and power
-targets further off, so the trees stay as in build 6. The slew limit is kept: the tree buffers
-of build 9 have the names and sizes of build 6's, and the small changes in arrival come from the
-routing beside the new decap.
+targets further off, so the trees stay as in build 6. The router's own command for evening out
+standing trees changed no cell of build 9's placed trees (``tools/README.rst``). The slew limit
+is kept: the tree buffers of build 9 have the names and sizes of build 6's, and the small
+changes in arrival come from the routing beside the new decap.
 
 ECO rounds
 ----------
