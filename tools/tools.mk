@@ -39,6 +39,31 @@ report_json: 'report.json'
 endef
 export EQUIVALENCE_JOB
 
+# The routed netlist holds copies of the SRAM write gates and spare flops that no port shows, so its
+# registers are compared from a reset held for 6 rounds of both clocks
+define EQUIVALENCE_ROUTED_JOB
+input_paths:
+  - ['in/reference.v', 'in/reference.v.boxes']
+  - ['in/routed.v', 'in/reference.v.boxes']
+verilog_design1_top: '$(DESIGN)'
+verilog_design2_top: '$(DESIGN)'
+liberty_files: ['in/cells.lib', 'in/sram.lib']
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'clk_cfg']
+control_rule: off
+constants: {scan_en: 0}
+reset: {rst_core_n: 0, rst_cfg_n: 0}
+reset_cycles: 6
+settle_on: each_clock
+hints: ['in/stages']
+budget_wall_s: 3600
+threads: 4
+report_json: 'report.json'
+endef
+export EQUIVALENCE_ROUTED_JOB
+
 # Simulation in four states, where every register and SRAM word starts at X, with the kit's cell models
 # and the project's SRAM model read as libraries in their functional form
 SIMULATE = $(POPPY) sim --threads 4 --build-threads 4 --timescale 1ns/1ps -DFUNCTIONAL \
