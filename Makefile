@@ -28,7 +28,7 @@ PINNED := taskset -c $(STAGE_CPUS)
 export NUM_COMPARATORS
 
 .DELETE_ON_ERROR:
-.PHONY: test ci signoff record release synth floorplan scan place stitch cts grt route gds views clock-report check-floorplan check-floorplan-routed check-floorplan-broken equivalence early ci-flow clean-flow FORCE
+.PHONY: test ci signoff record release synth floorplan scan place stitch cts grt route gds views clock-report check-floorplan check-floorplan-routed check-floorplan-broken equivalence equivalence-routed early ci-flow clean-flow FORCE
 
 # Hash a stage's inputs into its stamp
 # The stamp is rewritten only when the hash changes, so a stage runs again only when the content of its
@@ -244,6 +244,22 @@ build/equivalence/report.json: build/equivalence/stamp
 	echo "$$EQUIVALENCE_JOB" > build/equivalence/job.yaml
 	$(call run_stage,equivalence,(cd $$(realpath build/equivalence) && $(PROVE) job.yaml))
 
+# Prove the routed base netlist equal to the RTL, from a reset of both clocks
+equivalence-routed: build/equivalence_routed/report.json
+
+build/equivalence_routed/stamp: $(RTL_FILES) build/route/$(DESIGN).def build/synth/$(DESIGN).v tools/tools.mk flow/drop_ports.py FORCE
+	$(call stamp,$(NUM_COMPARATORS))
+
+build/equivalence_routed/report.json: build/equivalence_routed/stamp
+	@rm -rf build/equivalence_routed/in && mkdir -p build/equivalence_routed/in
+	$(REFERENCE) --findings build/equivalence_routed/in/reference.findings -o build/equivalence_routed/in/reference.v $(RTL_FILES)
+	python3 flow/drop_ports.py build/route/$(DESIGN).v build/equivalence_routed/in/routed.v scan_out
+	cp -r build/synth/stages build/equivalence_routed/in/stages
+	cp $(SLOW_LIB) build/equivalence_routed/in/cells.lib
+	cp $(SRAM_LIB) build/equivalence_routed/in/sram.lib
+	echo "$$EQUIVALENCE_ROUTED_JOB" > build/equivalence_routed/job.yaml
+	$(call run_stage,equivalence,(cd $$(realpath build/equivalence_routed) && $(PROVE) job.yaml))
+
 # Judge the constraints and taps before routing by sign-off
 early: build/place/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -325,7 +341,7 @@ timing-compare: build/route/$(DESIGN).def scripts/timing_compare.py scripts/timi
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-broken clock-report scan-shift scan-check-broken \
-	decap-report xcheck eco-check eco-check-broken eco-trial eco-trial-dense
+	decap-report xcheck eco-check eco-check-broken eco-trial eco-trial-dense equivalence-routed
 
 signoff: gds views eco $(OWN_CHECKS)
 	$(MAKE) scan-shift SCAN_NETLIST=build/eco/$(DESIGN).v
@@ -350,7 +366,8 @@ ci: test ci-flow
 # Remove the flow's results
 clean-flow:
 	rm -rf build/lib build/synth build/floorplan build/scan build/place build/stitch build/cts build/grt build/route \
-		build/gds build/views build/check build/equivalence build/eco build/handoff
+		build/gds build/views build/check build/equivalence build/equivalence_routed build/eco build/handoff \
+		build/eco_trial build/eco_dense
 
 # Take the routed database to 83.2 MHz by timing ECO rounds, then write its GDS and views
 ECO_SETTING = $(shell awk '$$1 == "set" && $$2 == "$(1)" {print $$3}' eco/settings.tcl)

@@ -64,3 +64,9 @@ Release 1.1 is therefore signed off at 80 MHz only. Its 83.2 MHz revision stops 
 frozen check, which cannot judge an ECO that changed nothing, and on the goal that takes its
 figures from that check. Both stand in ``signoff/pending`` with reasons starting ``tool:``,
 and the release bars allow no pending row.
+
+After the release, ``make equivalence-routed`` proved the routed base netlist of the same layout
+equal to the RTL in 40 s, from a reset of both ports held for 6 rounds of each clock, and the
+same job failed on a copy with one NAND gate made an AND gate (``tools/README.rst``). Without the
+named reset the proof ended with no answer, as it had on release 1.0. The target has joined the
+project's checks of ``make signoff`` since; this release did not run it.

@@ -99,7 +99,9 @@ check on the placed and the routed block (with the spare clusters and the 100 um
 clock tree report (insertion delay and skew per clock and between the trees at every corner),
 the decap report, the scan shift simulation through all 16 chains of both revisions' netlists
 with a broken-netlist trial of the spare exemption, the four-state reset simulation, and the
-ECO's count of touched instances and comparison of macros and supply wiring with the base, and
-two trial ECO rounds at a raised hold margin, the second with decap in every plain site.
+ECO's count of touched instances and comparison of macros and supply wiring with the base,
+two trial ECO rounds at a raised hold margin, the second with decap in every plain site, and
+the equivalence proof of the routed base netlist from a reset (`make equivalence-routed`, added
+after run 15).
 Where sign-off's frozen check cannot judge an ECO that changed nothing, that count and
 comparison stand in for it, as `signoff/pending` says.
