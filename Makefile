@@ -378,7 +378,7 @@ ECO_BASE_DEF := build/route/$(DESIGN).def
 
 .PHONY: eco eco-check eco-check-broken handoff
 
-eco: build/eco/$(DESIGN).def build/eco/$(DESIGN).gds build/eco/views/$(DESIGN).lef
+eco: build/eco/$(DESIGN).def build/eco/$(DESIGN).gds build/eco/views/$(DESIGN).lef build/eco/start/$(DESIGN).odb
 
 build/eco/stamp: $(ECO_BASE_DEF) eco/eco_round.tcl flow/extract.tcl eco/settings.tcl $(FLOW_COMMON) FORCE
 	$(call stamp)
@@ -394,6 +394,13 @@ build/eco/gds/stamp: build/eco/$(DESIGN).def flow/gds_merge.py $(SRAM_LEF) FORCE
 build/eco/$(DESIGN).gds: build/eco/gds/stamp
 	$(call run_stage,gds,$(PYTHON_EXE) flow/gds_merge.py build/eco/$(DESIGN).def $@ --map $(LAYER_MAP) \
 		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --cells ,$(GDS_CELLS)))
+
+# Write the base routed database as the start of the ECO's frozen check
+build/eco/start/stamp: $(ECO_BASE_DEF) eco/start_database.tcl flow/settings.tcl $(SRAM_LEF) FORCE
+	$(call stamp)
+
+build/eco/start/$(DESIGN).odb: build/eco/start/stamp
+	$(call run_stage,start_database,START_DEF=$(ECO_BASE_DEF) START_DATABASE=$@ $(PINNED) $(OPENROAD) eco/start_database.tcl)
 
 ECO_VIEW_ENV := VIEW_DIR=build/eco/views VIEW_DATABASE=build/eco/$(DESIGN).odb CLK_CORE_PERIOD=$(ECO_CORE_PERIOD)
 

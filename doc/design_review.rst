@@ -214,9 +214,9 @@ reviewers given only the requirements and the plan.
      - The ECO's frozen table kept no placement, so sign-off did not hold the base cells in
        place.
      - Moderate
-     - The ECO's frozen table keeps ``placement``, with an exception for the decap cells that
-       the ECO takes out under new or resized cells.
-     - ECO sign-off, check frozen (runs/, record 12)
+     - The ECO's frozen table keeps ``placement``. Sign-off does not count the decap cells that
+       the ECO takes out under new cells, so the table needs no exception for them.
+     - ECO sign-off, check frozen, on the ECO and on the trial round (runs/, record 16)
    * - U5
      - The base's last hold repair ran at global route on estimated parasitics, and sign-off
        read +0.043 ns of hold at ff, under the flow's 0.05 ns margin.
@@ -303,9 +303,10 @@ reviewers given only the requirements and the plan.
    * - V9
      - The ECO's 3% count and the frozen comparison did not say how decap counts.
      - Serious
-     - Decap, fill and taps count on neither side of the 3%, and the frozen table lists the
-       decap names as its one exception.
-     - ECO sign-off, frozen and goals checks (runs/, record 12)
+     - Decap, fill and taps count on neither side of the 3%. Sign-off's frozen check does not
+       count decap either: on the trial round that cleared 248 decap cells it counted 353
+       cells added and nothing removed or moved.
+     - ECO sign-off, frozen and goals checks (runs/, record 16)
    * - V10
      - A 130 um grid leaves 8 um to the 100 um rule, and legalization can move a cluster.
      - Serious

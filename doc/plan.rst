@@ -817,7 +817,10 @@ table.
 
 The ECO has a separate sign-off configuration with the same limits, the tighter periods, a
 frozen table on the base routed database (ports, pins, outline, clock tree, logic and
-placement, with the decap cells as its one exception) and the 3% goal. The supply wiring is
+placement) and the 3% goal. The table's start is the base database as ``make eco`` writes it
+again from the base DEF with OpenROAD, because sign-off cannot read the router's own database
+and stops when the start is a DEF equal to the ECO's. The check does not count decap as a
+change, so the decap that a round clears needs no exception. The supply wiring is
 not covered by that table, so a project script compares it and the macros with the base
 database. A round takes the decap out while it repairs, puts back each decap cell that no new
 or resized cell covers, and fills the rows again afterwards; decap, fill and taps count in

@@ -171,3 +171,13 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 21,467 synthesized, 28,758 placed; ECO touched 0
      - die 1,529.96 x 3,835.20 um, 46.0%
+   * - `16 <16-eco-frozen-start.rst>`_
+     - see record
+     - ECO frozen check on a start database written by OpenROAD; ECO SIGNOFF PASS
+     - +1.846 (ECO)
+     - 0.00
+     - +0.264 (ss), +0.052 (ff)
+     - 0
+     - 0
+     - 28,758 placed; ECO touched 0
+     - die 1,529.96 x 3,835.20 um, 46.0%

@@ -21,6 +21,7 @@ keighley_trc_eco,bench_records_per_cycle,1
 keighley_trc_eco,cell_area_um2,313542
 keighley_trc_eco,core_area_um2,5.75723e+06
 keighley_trc_eco,die_area_um2,5.8677e+06
+keighley_trc_eco,eco_touched_share,0
 keighley_trc_eco,excepted_endpoints,4936
 keighley_trc_eco,exceptions,8
 keighley_trc_eco,hold_slack_ns,0.052357

@@ -74,11 +74,12 @@ reason = "the specification ignores AXI4-Lite address bits [1:0], since every ac
 
 # The ECO may only size cells and add buffers on the routed 80 MHz database, and every other cell keeps
 # its place. The supply wiring, which this table does not cover, is compared by make eco-check.
+# The start is the base database as make eco writes it again for sign-off's reader.
+# The table has no exception for the decap cells that a round clears under its new cells. The check does
+# not count decap as a change, and it fails an exception that matches none.
 [frozen]
-start = "build/route/keighley_trc.def"
+start = "build/eco/start/keighley_trc.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-except = ["decap_*"]
-reason = "the ECO takes out the decap cells under each new or resized cell (keighley-trc plan, Timing ECO); they carry no logic"
 
 # keighley-trc plan, Clocks and modes: 83.2 MHz
 [[goal]]

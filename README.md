@@ -103,5 +103,3 @@ ECO's count of touched instances and comparison of macros and supply wiring with
 two trial ECO rounds at a raised hold margin, the second with decap in every plain site, and
 the equivalence proof of the routed base netlist from a reset (`make equivalence-routed`, added
 after run 15).
-Where sign-off's frozen check cannot judge an ECO that changed nothing, that count and
-comparison stand in for it, as `signoff/pending` says.
