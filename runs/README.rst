@@ -172,7 +172,7 @@ otherwise. Before the clock tree, clocks are ideal.
      - 21,467 synthesized, 28,758 placed; ECO touched 0
      - die 1,529.96 x 3,835.20 um, 46.0%
    * - `16 <16-eco-frozen-start.rst>`_
-     - see record
+     - 9444084
      - ECO frozen check on a start database written by OpenROAD; ECO SIGNOFF PASS
      - +1.846 (ECO)
      - 0.00
@@ -180,4 +180,15 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 0
      - 28,758 placed; ECO touched 0
+     - die 1,529.96 x 3,835.20 um, 46.0%
+   * - `17 <17-release-clean.rst>`_
+     - 9444084
+     - release 1.1: make release from a clean checkout; SIGNOFF PASS on both revisions under
+       the release bars
+     - +2.014 (base), +1.846 (ECO)
+     - 0.00
+     - +0.264 (ss), +0.052 (ff), both revisions
+     - 0
+     - 0
+     - 21,467 synthesized, 28,758 placed; ECO touched 0
      - die 1,529.96 x 3,835.20 um, 46.0%

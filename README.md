@@ -11,19 +11,18 @@ database, at 83.2 MHz.
 
 ## Release 1.1
 
-Release 1.1 is commit d405853. It keeps the RTL (frozen at commit d6bac39), outline,
+Release 1.1 is commit 9444084. It keeps the RTL (frozen at commit d6bac39), outline,
 pins, macros and power grid of release 1.0, builds both clock trees with the project's own
 script to the plan's Clock trees section, adds 1,400 pF of decap and 94 clusters of spare
 cells, and ends the route stage with repair rounds on parasitics extracted as sign-off
 extracts them. The ECO rounds keep the base's cells in place and may clear decap only under
-their own cells. On that base the 83.2 MHz ECO rounds found nothing to repair. `make record`
-gave SIGNOFF PASS on `keighley_trc`; `keighley_trc_eco` passes every check but sign-off's
-`frozen` check and the touched-share goal that rests on it, which stop when the ECO's layout
-equals the base's. Those two stand in `signoff/pending` with reasons starting `tool:`, and
-`make eco-check` stands in for them. `make release` from a clean checkout of d405853 gave
-SIGNOFF PASS on the base under the release bars, and stopped on the ECO's two open rows, which
-those bars do not allow, so the 83.2 MHz revision of release 1.1 is not signed off (runs 10 to
-15). A first build of 1.1, commit f226b99 with 750 pF of decap, is in runs 12 and 13.
+their own cells. On that base the 83.2 MHz ECO rounds found nothing to repair, so the ECO's
+layout equals the base's, and sign-off's frozen check reads the base as a database that
+`make eco` writes for it (run 16). `make release` from a clean checkout of 9444084 gave
+SIGNOFF PASS on `keighley_trc` and `keighley_trc_eco` under the release bars, with the
+project's own checks (run 17). The layout is that of commit d405853 (runs 14 and 15), on which
+the ECO revision had stopped on the frozen check. A first build of 1.1, commit f226b99 with
+750 pF of decap, is in runs 12 and 13.
 
 Release 1.0 is commit 59d216b, from which `make signoff` rebuilds it: a clean checkout of that
 commit, next to the present lock, gave SIGNOFF PASS on both of its revisions again (run 13). Its
@@ -31,17 +30,17 @@ figures stand beside 1.1's below.
 
 | Target | Limit | 1.1 base | 1.1 ECO | 1.0 base | 1.0 ECO | Runs |
 |---|---|---|---|---|---|---|
-| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO | 12.5, 25 ns | 12.02, 24.04 ns | 12.5, 25 ns | 12.02, 24.04 ns | 09, 14 |
-| Setup at ss_100C_1v60 with OCV | slack >= 0 | +2.014 ns, TNS 0 | +1.846 ns, TNS 0 | +2.269 ns | +1.870 ns | 09, 14 |
-| Hold at ss, at ff | slack >= 0 | +0.264, +0.052 ns | +0.264, +0.052 ns | +0.370, +0.043 ns | +0.370, +0.060 ns | 09, 14 |
-| Mean clock insertion delay at ss, `clk_core`, `clk_cfg` | none | 2.643, 2.596 ns | same tree | 3.448, 3.396 ns | same tree | 09, 14 |
-| ECO instances added, resized or moved | at most 3% | | 0 of 28,758 | | 2 of 26,968 | 09, 14 |
-| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | 45.7% placed, 46.0% routed | same | 45.5%, 45.8% | same | 09, 14 |
-| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | same | 09, 14 |
-| Static IR drop per rail | 3% | 0.073% (1.32 mV) | 0.076% (1.37 mV) | 0.067% | 0.069% | 09, 14 |
-| Power, full-rate workload | none | 60.86 mW | 62.49 mW | 58.41 mW | 59.94 mW | 09, 14 |
+| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO | 12.5, 25 ns | 12.02, 24.04 ns | 12.5, 25 ns | 12.02, 24.04 ns | 09, 14, 17 |
+| Setup at ss_100C_1v60 with OCV | slack >= 0 | +2.014 ns, TNS 0 | +1.846 ns, TNS 0 | +2.269 ns | +1.870 ns | 09, 14, 17 |
+| Hold at ss, at ff | slack >= 0 | +0.264, +0.052 ns | +0.264, +0.052 ns | +0.370, +0.043 ns | +0.370, +0.060 ns | 09, 14, 17 |
+| Mean clock insertion delay at ss, `clk_core`, `clk_cfg` | none | 2.643, 2.596 ns | same tree | 3.448, 3.396 ns | same tree | 09, 14, 17 |
+| ECO instances added, resized or moved | at most 3% | | 0 of 28,758 | | 2 of 26,968 | 09, 14, 17 |
+| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | 45.7% placed, 46.0% routed | same | 45.5%, 45.8% | same | 09, 14, 17 |
+| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | same | 09, 14, 17 |
+| Static IR drop per rail | 3% | 0.073% (1.32 mV) | 0.076% (1.36 mV) | 0.067% | 0.069% | 09, 14, 17 |
+| Power, full-rate workload | none | 60.86 mW | 62.49 mW | 58.41 mW | 59.94 mW | 09, 14, 17 |
 | Decap, spare cells | none | 1,400.0 pF in 29,690 cells; 94 clusters of 9 cells | same | none | none | 14 |
-| DRC, LVS, antennas | clean | clean (DRC 1,741 s, LVS 975 s) | clean (1,669 s, 1,004 s) | clean (1,301 s, 775 s) | clean | 09, 14 |
+| DRC, LVS, antennas | clean | clean (DRC 1,323 s, LVS 809 s) | clean (1,398 s, 799 s) | clean (1,301 s, 775 s) | clean | 09, 14, 17 |
 | Sustained trace rate | 1.0 record per cycle | 1.0 | same RTL | 1.0 | same RTL | 14 |
 | Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | same RTL | same | same | 14 |
 | Size | 46,000 cells | 21,467 after synthesis | same netlist | same | same | 14 |
@@ -79,7 +78,7 @@ flow scripts' platforms.
 | `make eco-trial`, `make eco-trial-dense` | One ECO round on the base with the hold margin raised to 0.15 ns, and the same with decap in every plain site, which must clear decap under its new cells |
 
 `build/` holds every result and is never committed. Stages redo only when their inputs'
-content changes. A whole `make release` from a clean checkout took 69 minutes (run 15), most
+content changes. A whole `make release` from a clean checkout took 60 minutes (run 17), most
 of it in the two DRC runs.
 
 ## Documents
@@ -101,5 +100,4 @@ the decap report, the scan shift simulation through all 16 chains of both revisi
 with a broken-netlist trial of the spare exemption, the four-state reset simulation, and the
 ECO's count of touched instances and comparison of macros and supply wiring with the base,
 two trial ECO rounds at a raised hold margin, the second with decap in every plain site, and
-the equivalence proof of the routed base netlist from a reset (`make equivalence-routed`, added
-after run 15).
+the equivalence proof of the routed base netlist from a reset (`make equivalence-routed`).
