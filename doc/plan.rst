@@ -623,6 +623,13 @@ Estimate
   leaves, which the buffer target forbids. Both trees have the same stages, so the balance
   buffers at the roots only trim the difference.
 
+  Sign-off's per-instance power table of release 1.1 (runs/, record 17) bears this out. The
+  527 tree buffers draw 10.44 mW, 6.10 mW of it switching their output nets and 4.34 mW inside
+  the buffers. The 236 leaves of ``clk_core`` take 6.05 mW (3.15 mW switching the register
+  clock pins and leaf wires, 2.90 mW inside the leaf buffers), its upper stages 3.42 mW, and
+  the whole ``clk_cfg`` tree, whose bank gates are mostly closed in the workload, 0.96 mW. The
+  ``clk_core`` leaves alone come within 0.5 mW of the 6.5 mW target.
+
   The built trees (runs/, record 10) show that the delay and skew targets also pull against
   each other on this floorplan. The latest registers sit in the strip east of the column and in
   the far channels, 1.5 mm and more from the root, and arrive at about 2.95 ns at ss however the

@@ -85,3 +85,40 @@ Sign-off under the release bars:
 Against run 15 (commit d405853, the same layout), the ECO revision now passes, because its
 frozen check reads the start database of record 16. The DRC and LVS times stay within 1.5
 times those of run 09 (1,951 s and 1,162 s). This is release 1.1.
+
+Tree power by stage
+-------------------
+
+Summed from the base's per-instance power table of this run (``power/instances.tsv`` in the
+sign-off folder), by the tree cells' names, at the workload and tt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Inside the buffers, with leakage (mW)
+     - Switching their nets (mW)
+     - Total (mW)
+   * - ``clk_core`` leaves
+     - 236
+     - 2.90
+     - 3.15
+     - 6.05
+   * - ``clk_core`` twigs, branches, trunks, root and balance buffers
+     - 99
+     - 1.03
+     - 2.40
+     - 3.42
+   * - ``clk_cfg`` tree
+     - 192
+     - 0.41
+     - 0.55
+     - 0.96
+   * - All tree buffers
+     - 527
+     - 4.34
+     - 6.10
+     - 10.44
+
+The tree power target (6.5 mW) stays missed, as records 10 and 14 give.
