@@ -49,7 +49,21 @@ def move_strap(text, net="VPWR"):
     return text, f"the first met4 stripe of {net} is shifted by one DEF unit"
 
 
-FAULTS = {"sram": move_sram, "resize": resize_cells, "strap": move_strap}
+def move_cell(text):
+    """Move the first logic cell east by one site"""
+    step = ROW_STEP.search(text)
+    if not step:
+        sys.exit("eco_break: no ROW line with a site step")
+    site = int(step.group(1))
+    cell = re.compile(r"(- (\S+) sky130_fd_sc_hd__(?!fill_|decap_|tapvpwrvgnd_|diode_)\w+ \+ PLACED \( )(-?\d+)( -?\d+ \) \S+ ;)")
+    match = cell.search(text)
+    if not match:
+        sys.exit("eco_break: no placed logic cell found")
+    text = text[:match.start(3)] + str(int(match.group(3)) + site) + text[match.end(3):]
+    return text, f"cell {match.group(2)} is moved east by one site ({site} DEF units)"
+
+
+FAULTS = {"sram": move_sram, "resize": resize_cells, "strap": move_strap, "cell": move_cell}
 
 
 def main():
