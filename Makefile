@@ -468,3 +468,172 @@ handoff: gds views eco
 		--signoff build/signoff/$(DESIGN) --out build/handoff/base
 	python3 scripts/eco_handoff.py --def build/eco/$(DESIGN).def --gds build/eco/$(DESIGN).gds --views build/eco/views \
 		--signoff build/signoff/$(DESIGN)_eco --out build/handoff/eco
+
+# Version 2 for the metal-only revision: copies of the released RTL, model and bench with the patches of
+# eco/metal applied, which design_metal_eco.json names
+METAL_DESIGN := design_metal_eco.json
+METAL_SOURCE := build/metal_eco/src
+METAL_PATCHES := eco/metal/rtl.patch eco/metal/model.patch eco/metal/bench.patch
+METAL_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(METAL_DESIGN)"))["files"]))')
+METAL_SIGNOFF_CONFIG := signoff/$(DESIGN)_metal_eco.toml
+
+.PHONY: metal-sources test-metal
+
+metal-sources: $(METAL_SOURCE)/stamp
+
+$(METAL_SOURCE)/stamp: $(RTL_FILES) tb/keighley_trc_tb.sv model/trc_model.sv $(METAL_PATCHES) FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@ && [ -f $(METAL_SOURCE)/rtl/trc_regs.v ]; then rm $@.new; else \
+		rm -rf $(METAL_SOURCE)/rtl $(METAL_SOURCE)/tb $(METAL_SOURCE)/model; \
+		cp -r rtl tb model $(METAL_SOURCE)/ || exit 1; \
+		for patch in $(METAL_PATCHES); do \
+			echo "metal-sources: applying $$patch"; \
+			patch -s -p1 -d $(METAL_SOURCE) --no-backup-if-mismatch < $$patch || exit 1; \
+		done; \
+		mv $@.new $@; \
+	fi
+
+$(METAL_RTL_FILES): $(METAL_SOURCE)/stamp
+
+# Judge the version-2 RTL and its bench as the base's are judged, with the two other mutant draws
+METAL_MUTANT_SEEDS := 2 3
+
+test-metal: metal-sources
+	signoff run $(METAL_SIGNOFF_CONFIG) --only $(TEST_CHECKS) --out build/signoff/test_metal -j 8
+	@for seed in $(METAL_MUTANT_SEEDS); do \
+		signoff run $(METAL_SIGNOFF_CONFIG) --only mutants --seed $$seed --out build/signoff/test_metal_seed$$seed -j 8 || exit 1; \
+	done
+
+# Synthesize version 2, the reference of the metal change and sign-off's netlist for its equivalence
+METAL_SYNTH := build/metal_eco/synth/$(DESIGN).v
+
+build/metal_eco/synth/stamp: $(METAL_SOURCE)/stamp tools/synth.tcl flow/settings.tcl $(SDC) $(SRAM_LIB) $(SRAM_LEF) FORCE
+	$(call stamp,$(NUM_COMPARATORS))
+
+$(METAL_SYNTH): build/metal_eco/synth/stamp
+	@rm -rf build/metal_eco/synth/stages
+	$(call run_stage,synth,SYNTH_DIR=build/metal_eco/synth RTL_FILES="$(METAL_RTL_FILES)" $(SYNTHESIZE))
+
+# Prove the routed version-2 netlist equal to the version-2 RTL, from a reset of both clocks
+METAL_NETLIST := build/metal_eco/$(DESIGN).v
+
+.PHONY: equivalence-metal
+equivalence-metal: build/metal_eco/equivalence/report.json
+
+build/metal_eco/equivalence/stamp: $(METAL_SOURCE)/stamp $(METAL_NETLIST) $(METAL_SYNTH) tools/tools.mk flow/drop_ports.py FORCE
+	$(call stamp,$(NUM_COMPARATORS))
+
+build/metal_eco/equivalence/report.json: build/metal_eco/equivalence/stamp
+	@rm -rf build/metal_eco/equivalence/in && mkdir -p build/metal_eco/equivalence/in
+	$(REFERENCE) --findings build/metal_eco/equivalence/in/reference.findings -o build/metal_eco/equivalence/in/reference.v $(METAL_RTL_FILES)
+	python3 flow/drop_ports.py $(METAL_NETLIST) build/metal_eco/equivalence/in/routed.v scan_out
+	cp -r build/metal_eco/synth/stages build/metal_eco/equivalence/in/stages
+	cp $(SLOW_LIB) build/metal_eco/equivalence/in/cells.lib
+	cp $(SRAM_LIB) build/metal_eco/equivalence/in/sram.lib
+	echo "$$EQUIVALENCE_ROUTED_JOB" > build/metal_eco/equivalence/job.yaml
+	$(call run_stage,equivalence,(cd $$(realpath build/metal_eco/equivalence) && $(PROVE) job.yaml))
+
+# Change the routed 83.2 MHz layout to version 2 in metal alone, on the spare cells named by the table
+# The stage starts only from the layout of release 1.1, whose digest runs/ keeps (make layout-digest wrote
+# it from the release build), so that the change is drawn over the base layers that release fixed.
+METAL_START_DEF := build/eco/$(DESIGN).def
+METAL_TABLE := eco/metal/connections.tsv
+LAYOUT_DIGEST := runs/release-1.1-layouts.sha256
+METAL_DEF := build/metal_eco/$(DESIGN).def
+
+.PHONY: metal-eco layout-digest layout-digest-check metal-digest-broken metal-eco-check equivalence-metal-broken
+
+define check_start_digest
+	@expected=$$(awk '$$2 == "$(METAL_START_DEF)" {print $$1}' $(LAYOUT_DIGEST)); \
+	actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
+	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
+		echo "metal-eco: FAIL $(1) is not the routed 83.2 MHz layout of release 1.1 (sha256 $$actual, $(LAYOUT_DIGEST) gives '$$expected')"; exit 1; \
+	fi; \
+	echo "metal-eco: $(1) matches release 1.1 (sha256 $$actual)"
+endef
+
+# Write the digests of the two routed layouts, once, from the release build
+layout-digest:
+	sha256sum build/route/$(DESIGN).def $(METAL_START_DEF) > $(LAYOUT_DIGEST)
+
+# Hold both layouts of this build to the digests of release 1.1
+layout-digest-check:
+	sha256sum --check --strict $(LAYOUT_DIGEST)
+
+# See the start check fail on the layout with one cell moved by one site
+metal-digest-broken: $(METAL_START_DEF) scripts/eco_break.py
+	@mkdir -p build/metal_eco/check
+	python3 scripts/eco_break.py $< build/metal_eco/check/moved_cell.def --fault cell
+	@if ( $(call check_start_digest,build/metal_eco/check/moved_cell.def) ) > build/metal_eco/check/moved_cell.log 2>&1; then \
+		cat build/metal_eco/check/moved_cell.log; echo "metal-digest-broken: the start check passed a layout with a moved cell"; exit 1; \
+	fi
+	@cat build/metal_eco/check/moved_cell.log
+	@echo "metal-digest-broken: the start check failed on the layout with a moved cell, as it must"
+
+build/metal_eco/stage/stamp: $(METAL_START_DEF) $(LAYOUT_DIGEST) $(METAL_TABLE) eco/metal/apply_connections.py \
+	eco/metal/route_changes.tcl eco/metal/splice_routes.py $(FLOW_COMMON) FORCE
+	$(call stamp)
+
+$(METAL_DEF): build/metal_eco/stage/stamp
+	$(call check_start_digest,$(METAL_START_DEF))
+	python3 eco/metal/apply_connections.py $(METAL_START_DEF) $(METAL_TABLE) build/metal_eco/stage/connected.def \
+		--lef $(CELL_LEF) --changed build/metal_eco/stage/changed_nets.txt
+	$(call run_stage,route,METAL_STAGE_DIR=build/metal_eco/stage $(PINNED) $(PNR) eco/metal/route_changes.tcl)
+	python3 eco/metal/splice_routes.py $(METAL_START_DEF) build/metal_eco/stage/connected.def \
+		build/metal_eco/stage/routed_changes.def build/metal_eco/stage/spliced.def \
+		--changed build/metal_eco/stage/changed_nets.txt --released build/metal_eco/stage/released_nets.txt \
+		--report build/metal_eco/rerouted.txt
+	cp build/metal_eco/stage/spliced.def $@
+
+# Write the database and the netlist of the changed layout
+build/metal_eco/$(DESIGN).odb $(METAL_NETLIST): $(METAL_DEF) eco/metal/database.tcl
+	METAL_DEF=$< METAL_PREFIX=build/metal_eco/$(DESIGN) $(PINNED) $(PNR) eco/metal/database.tcl
+
+# Time both modes at both corners on extracted parasitics, with no repair: the change closes with spares alone
+build/metal_eco/timing/stamp: $(METAL_DEF) build/metal_eco/$(DESIGN).odb eco/eco_round.tcl flow/extract.tcl eco/settings.tcl \
+	$(FLOW_COMMON) FORCE
+	$(call stamp,$(ECO_CORE_PERIOD))
+
+build/metal_eco/timing/rounds.txt: build/metal_eco/timing/stamp
+	$(call repair_rounds,build/metal_eco/timing,build/metal_eco/$(DESIGN).odb,$(METAL_DEF),$(ECO_CORE_PERIOD),0,build/metal_eco/timing/timed)
+
+# Write the start database of the frozen check from the 83.2 MHz layout
+build/metal_eco/start/stamp: $(METAL_START_DEF) eco/start_database.tcl flow/settings.tcl $(SRAM_LEF) FORCE
+	$(call stamp)
+
+build/metal_eco/start/$(DESIGN).odb: build/metal_eco/start/stamp
+	$(call run_stage,start_database,START_DEF=$(METAL_START_DEF) START_DATABASE=$@ $(PINNED) $(OPENROAD) eco/start_database.tcl)
+
+build/metal_eco/gds/stamp: $(METAL_DEF) flow/gds_merge.py $(SRAM_LEF) FORCE
+	$(call stamp,$(GDS_CELLS))
+
+build/metal_eco/$(DESIGN).gds: build/metal_eco/gds/stamp
+	$(call run_stage,gds,$(PYTHON_EXE) flow/gds_merge.py $(METAL_DEF) $@ --map $(LAYER_MAP) \
+		$(addprefix --lef ,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)) $(addprefix --cells ,$(GDS_CELLS)))
+
+METAL_VIEW_ENV := VIEW_DIR=build/metal_eco/views VIEW_DATABASE=build/metal_eco/$(DESIGN).odb CLK_CORE_PERIOD=$(ECO_CORE_PERIOD)
+
+build/metal_eco/views/stamp: $(METAL_DEF) build/metal_eco/$(DESIGN).odb flow/extract.tcl flow/views.tcl flow/timing_model.tcl \
+	$(FLOW_COMMON) FORCE
+	$(call stamp,$(ECO_CORE_PERIOD))
+
+build/metal_eco/views/$(DESIGN).lef: build/metal_eco/views/stamp
+	$(call run_stage,extract,EXTRACT_DEF=$(METAL_DEF) EXTRACT_PREFIX=build/metal_eco/views/$(DESIGN)_ \
+		EXTRACT_CORNERS="$(VIEW_CORNERS)" $(PINNED) $(OPENROAD) flow/extract.tcl)
+	$(call run_stage,views,$(METAL_VIEW_ENV) VIEW_THREADS=4 $(PINNED) $(PNR) flow/views.tcl)
+	@for corner in $(VIEW_CORNERS); do \
+		$(METAL_VIEW_ENV) VIEW_CORNER=$$corner $(PINNED) $(PNR) flow/timing_model.tcl > build/metal_eco/views/timing_model_$$corner.log 2>&1 || \
+			{ tail -20 build/metal_eco/views/timing_model_$$corner.log; exit 1; }; \
+		grep "timing model" build/metal_eco/views/timing_model_$$corner.log; \
+	done
+
+# Draw the changed nets over the cells around them
+build/metal_eco/change.png: $(METAL_DEF) eco/metal/picture.tcl
+	PICTURE_DEF=$< PICTURE_NETS=build/metal_eco/stage/changed_nets.txt PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) eco/metal/picture.tcl
+
+metal-eco: $(METAL_DEF) $(METAL_NETLIST) build/metal_eco/timing/rounds.txt build/metal_eco/start/$(DESIGN).odb \
+	build/metal_eco/$(DESIGN).gds build/metal_eco/views/$(DESIGN).lef build/metal_eco/change.png $(METAL_SYNTH)
+	@grep "^eco round" build/metal_eco/timing/rounds.txt
+	@tail -1 build/metal_eco/rerouted.txt
