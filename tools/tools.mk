@@ -16,8 +16,11 @@ export PNR_OPTIONS := tools/pnr_options.tcl
 REFERENCE = $(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \
 	$(if $(NUM_COMPARATORS),-G NUM_COMPARATORS=$(NUM_COMPARATORS)) --remove-port scan_out
 
-# Prove a netlist against the reference with a job file
+# Prove a netlist against the reference with a job file; read the verdict from its log, and whether it found
+# the designs different
 PROVE = $(EQCHECK) --config
+PROVE_VERDICT = grep "Verdict:"
+PROVE_DIFFERS = grep -q "Verdict: NOT-EQUIVALENT"
 
 define EQUIVALENCE_JOB
 input_paths:
