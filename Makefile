@@ -637,3 +637,20 @@ metal-eco: $(METAL_DEF) $(METAL_NETLIST) build/metal_eco/timing/rounds.txt build
 	build/metal_eco/$(DESIGN).gds build/metal_eco/views/$(DESIGN).lef build/metal_eco/change.png $(METAL_SYNTH)
 	@grep "^eco round" build/metal_eco/timing/rounds.txt
 	@tail -1 build/metal_eco/rerouted.txt
+
+# See the proof fail on the 83.2 MHz netlist of version 1, which lacks the change
+equivalence-metal-broken: $(METAL_SOURCE)/stamp build/eco/$(DESIGN).v $(METAL_SYNTH)
+	@rm -rf build/metal_eco/equivalence_broken && mkdir -p build/metal_eco/equivalence_broken/in
+	cp build/metal_eco/equivalence/in/reference.v* build/metal_eco/equivalence_broken/in/ 2>/dev/null || \
+		$(REFERENCE) --findings build/metal_eco/equivalence_broken/in/reference.findings \
+			-o build/metal_eco/equivalence_broken/in/reference.v $(METAL_RTL_FILES)
+	python3 flow/drop_ports.py build/eco/$(DESIGN).v build/metal_eco/equivalence_broken/in/routed.v scan_out
+	cp -r build/metal_eco/synth/stages build/metal_eco/equivalence_broken/in/stages
+	cp $(SLOW_LIB) build/metal_eco/equivalence_broken/in/cells.lib
+	cp $(SRAM_LIB) build/metal_eco/equivalence_broken/in/sram.lib
+	echo "$$EQUIVALENCE_ROUTED_JOB" > build/metal_eco/equivalence_broken/job.yaml
+	@status=0; (cd build/metal_eco/equivalence_broken && $(PROVE) job.yaml) > build/metal_eco/equivalence_broken/prove.log 2>&1 || status=$$?; \
+	$(PROVE_VERDICT) build/metal_eco/equivalence_broken/prove.log | cut -c1-200; \
+	if ! $(PROVE_DIFFERS) build/metal_eco/equivalence_broken/prove.log; then \
+		echo "equivalence-metal-broken: the proof did not find the version-1 netlist different (exit $$status)"; exit 1; fi; \
+	echo "equivalence-metal-broken: the proof failed on the version-1 netlist, as it must"
