@@ -11,6 +11,7 @@ SYNTHESIZE = $(GATESYN) tools/synth.tcl
 # Place and route: one stage script, exiting at its end, with the options of laypnr's own
 PNR = $(LAYPNR) -no_init -no_splash -exit
 export PNR_OPTIONS := tools/pnr_options.tcl
+export METAL_OPTIONS := tools/metal_options.tcl
 
 # Equivalence: the RTL as a word-level reference without the scan outputs, and a job file
 REFERENCE = $(GATESYN) ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_LIB) \

@@ -1,0 +1,4 @@
+# keighley-trc options of laypnr's own for the metal-only change
+
+# Cure antennas with metal bridges alone, and route without timing, so that no repeater or diode is added
+set metal_route_options [list -bridge_antennas -no_timing]
