@@ -267,10 +267,10 @@ early: build/place/$(DESIGN).def
 # Run synthesis through placement with every check, from a clean checkout
 ci-flow: place check-floorplan check-floorplan-broken equivalence early
 
-# Judge the RTL and testbench by sign-off: lock, design, bench, coverage and mutants
+# Judge the RTL and testbench of both versions by sign-off: lock, design, bench, coverage and mutants
 TEST_CHECKS := lock,design,bench,coverage,mutants
 
-test:
+test: test-metal
 	signoff run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) --out build/signoff/test -j 8
 
 # Simulate the RTL in four states through both resets and hold every control output known
@@ -336,27 +336,31 @@ timing-compare: build/route/$(DESIGN).def scripts/timing_compare.py scripts/timi
 	python3 scripts/timing_compare.py --command "$(PINNED) $(PNR)" --def $< \
 		--signoff build/signoff/$(DESIGN) --out build/timing_compare
 
-# Build both revisions to GDS and their views from a clean checkout, run the project's own checks, sign
-# each revision off, and gather the hand-off views of both
+# Build the three revisions to GDS and their views from a clean checkout, run the project's own checks,
+# sign each revision off, and gather the hand-off views of all three
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-broken clock-report scan-shift scan-check-broken \
 	decap-report xcheck eco-check eco-check-broken eco-trial eco-trial-dense equivalence-routed
+METAL_CHECKS := equivalence-metal equivalence-metal-broken metal-digest-broken layout-digest-check metal-eco-check \
+	metal-eco-check-broken
 
-signoff: gds views eco $(OWN_CHECKS)
+signoff: gds views eco metal-eco $(OWN_CHECKS) $(METAL_CHECKS)
 	$(MAKE) scan-shift SCAN_NETLIST=build/eco/$(DESIGN).v
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a revision failed sign-off"; exit 1; fi
 	$(MAKE) handoff
 
-# Sign both revisions off and write their main figures to runs/signoff.csv, to be committed
-record: gds views eco
+# Sign the three revisions off and write their main figures to runs/signoff.csv, to be committed
+record: gds views eco metal-eco
 	signoff run $(SIGNOFF_CONFIG) --record
 	signoff run $(ECO_SIGNOFF_CONFIG) --record
+	signoff run $(METAL_SIGNOFF_CONFIG) --record
 
-# Sign both revisions off with the release bars, under which nothing may be pending
+# Sign the three revisions off with the release bars, under which nothing may be pending
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
@@ -367,7 +371,7 @@ ci: test ci-flow
 clean-flow:
 	rm -rf build/lib build/synth build/floorplan build/scan build/place build/stitch build/cts build/grt build/route \
 		build/gds build/views build/check build/equivalence build/equivalence_routed build/eco build/handoff \
-		build/eco_trial build/eco_dense
+		build/eco_trial build/eco_dense build/metal_eco
 
 # Take the routed database to 83.2 MHz by timing ECO rounds, then write its GDS and views
 ECO_SETTING = $(shell awk '$$1 == "set" && $$2 == "$(1)" {print $$3}' eco/settings.tcl)
@@ -462,12 +466,14 @@ eco-trial-dense: $(ECO_BASE_DEF) eco/trial_decap.tcl eco/eco_round.tcl flow/extr
 		echo "eco-trial-dense: the round cleared no decap, so the clearing was not exercised"; exit 1; fi; \
 	echo "eco-trial-dense: the round cleared $$cleared decap cells under its new cells and routed clean"
 
-# Gather the views and the sign-off reports of both revisions, each from a sign-off of its own layout
-handoff: gds views eco
+# Gather the views and the sign-off reports of the three revisions, each from a sign-off of its own layout
+handoff: gds views eco metal-eco
 	python3 scripts/eco_handoff.py --def $(ECO_BASE_DEF) --gds build/gds/$(DESIGN).gds --views build/views \
 		--signoff build/signoff/$(DESIGN) --out build/handoff/base
 	python3 scripts/eco_handoff.py --def build/eco/$(DESIGN).def --gds build/eco/$(DESIGN).gds --views build/eco/views \
 		--signoff build/signoff/$(DESIGN)_eco --out build/handoff/eco
+	python3 scripts/eco_handoff.py --def $(METAL_DEF) --gds build/metal_eco/$(DESIGN).gds --views build/metal_eco/views \
+		--signoff build/signoff/$(DESIGN)_metal_eco --out build/handoff/metal_eco
 
 # Version 2 for the metal-only revision: copies of the released RTL, model and bench with the patches of
 # eco/metal applied, which design_metal_eco.json names
@@ -572,7 +578,7 @@ metal-digest-broken: $(METAL_START_DEF) scripts/eco_break.py
 	@echo "metal-digest-broken: the start check failed on the layout with a moved cell, as it must"
 
 build/metal_eco/stage/stamp: $(METAL_START_DEF) $(LAYOUT_DIGEST) $(METAL_TABLE) eco/metal/apply_connections.py \
-	eco/metal/route_changes.tcl eco/metal/splice_routes.py $(FLOW_COMMON) FORCE
+	eco/metal/route_changes.tcl eco/metal/splice_routes.py $(METAL_OPTIONS) $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 $(METAL_DEF): build/metal_eco/stage/stamp
@@ -591,12 +597,15 @@ build/metal_eco/$(DESIGN).odb $(METAL_NETLIST): $(METAL_DEF) eco/metal/database.
 	METAL_DEF=$< METAL_PREFIX=build/metal_eco/$(DESIGN) $(PINNED) $(PNR) eco/metal/database.tcl
 
 # Time both modes at both corners on extracted parasitics, with no repair: the change closes with spares alone
-build/metal_eco/timing/stamp: $(METAL_DEF) build/metal_eco/$(DESIGN).odb eco/eco_round.tcl flow/extract.tcl eco/settings.tcl \
+build/metal_eco/timing/stamp: $(METAL_DEF) build/metal_eco/$(DESIGN).odb eco/eco_round.tcl eco/metal/timing_check.tcl \
+	flow/extract.tcl eco/settings.tcl \
 	$(FLOW_COMMON) FORCE
 	$(call stamp,$(ECO_CORE_PERIOD))
 
-build/metal_eco/timing/rounds.txt: build/metal_eco/timing/stamp
+build/metal_eco/timing/rounds.txt: build/metal_eco/timing/stamp eco/metal/timing_check.tcl
 	$(call repair_rounds,build/metal_eco/timing,build/metal_eco/$(DESIGN).odb,$(METAL_DEF),$(ECO_CORE_PERIOD),0,build/metal_eco/timing/timed)
+	$(call run_stage,timing_check,METAL_TIMING_DIR=build/metal_eco/timing METAL_DATABASE=build/metal_eco/$(DESIGN).odb \
+		METAL_CHANGED_NETS=build/metal_eco/stage/changed_nets.txt $(PINNED) $(PNR) eco/metal/timing_check.tcl)
 
 # Write the start database of the frozen check from the 83.2 MHz layout
 build/metal_eco/start/stamp: $(METAL_START_DEF) eco/start_database.tcl flow/settings.tcl $(SRAM_LEF) FORCE

@@ -60,9 +60,10 @@ spare_c021_or2                           X      metal_irq_next
 u_regs.irq$_DFF_P_                       D      metal_irq_next
 
 # Read data bit 4: IRQ_STATUS[4] or IRQ_ENABLE[4] by address, into the inverted read term
-spare_c038_mux2                          A1     metal_irq_enable
-spare_c038_mux2                          S      _4368_
-spare_c038_mux2                          X      metal_enable_read
+# The enable is selected beside the decode's weak driver, which a long branch would load past its limit.
+spare_c027_mux2                          A1     metal_irq_enable
+spare_c027_mux2                          S      _4368_
+spare_c027_mux2                          X      metal_enable_read
 spare_c028_mux2                          A0     metal_enable_read
 spare_c028_mux2                          A1     metal_irq_status
 spare_c028_mux2                          S      _4366_
@@ -74,13 +75,15 @@ spare_c039_and2                          B      metal_wrap_read_n
 spare_c039_and2                          X      metal_read_bit4_n
 u_axi_slave._2296_                       A3     metal_read_bit4_n
 
-# ID.VERSION 2: bit 8 off and bit 9 on when ID is read
+# ID.VERSION 2: bit 8 off and bit 9 on when ID is read, the decode buffered for the long way to the read data
 spare_c037_nand2                         A      _4275_
 spare_c037_nand2                         B      _4333_
 spare_c037_nand2                         Y      metal_id_low_n
 spare_c037_nor2                          A      _4319_
 spare_c037_nor2                          B      metal_id_low_n
-spare_c037_nor2                          Y      metal_id_read
+spare_c037_nor2                          Y      metal_id_select
+spare_c037_buf                           A      metal_id_select
+spare_c037_buf                           X      metal_id_read
 spare_c029_inv                           A      metal_id_read
 spare_c029_inv                           Y      metal_id_read_n
 spare_c029_and2                          A      u_axi_slave._0747_

@@ -7,6 +7,12 @@ set report_dir $stage_dir/reports
 file mkdir $report_dir
 set_thread_count $route_threads
 
+# Take the router's own options for a change in metal alone from the file that the make include names
+set metal_route_options {}
+if {[info exists ::env(METAL_OPTIONS)]} {
+    source $::env(METAL_OPTIONS)
+}
+
 # Read the routed layout with the new connections, whose changed nets have no wires
 read_lef $tech_lef
 read_lef $cell_lef
@@ -85,7 +91,13 @@ foreach net [$block getNets] {
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} { set via [$shape getVia] }
-                lassign [$shape getViaXY] x y
+                set origin [$shape getViaXY]
+                if {[llength $origin] == 2} {
+                    lassign $origin x y
+                } else {
+                    set x [$origin getX]
+                    set y [$origin getY]
+                }
                 lappend boxes [list $via $x $y]
                 set layer [[$via getBottomLayer] getName]
             } else {
@@ -123,7 +135,7 @@ set overflow [congestion_overflow $report_dir/congestion.rpt]
 if {$overflow > 0} {
     error "metal route: global route overflows by $overflow tracks, see $report_dir/congestion.rpt"
 }
-detailed_route -output_drc $report_dir/drc.rpt -verbose 1 -bridge_antennas -no_timing {*}$detailed_route_options
+detailed_route -output_drc $report_dir/drc.rpt -verbose 1 {*}$metal_route_options {*}$detailed_route_options
 
 # Stop on a violation of a routed net, an antenna left or a cell added
 # The held nets' own shapes, now special wiring, break rules that hold for ordinary wires alone, such as the
