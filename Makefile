@@ -584,7 +584,7 @@ build/metal_eco/stage/stamp: $(METAL_START_DEF) $(LAYOUT_DIGEST) $(METAL_TABLE) 
 $(METAL_DEF): build/metal_eco/stage/stamp
 	$(call check_start_digest,$(METAL_START_DEF))
 	python3 eco/metal/apply_connections.py $(METAL_START_DEF) $(METAL_TABLE) build/metal_eco/stage/connected.def \
-		--lef $(CELL_LEF) --changed build/metal_eco/stage/changed_nets.txt
+		--lef $(CELL_LEF) --changed build/metal_eco/stage/changed_nets.txt --patches build/metal_eco/stage/patches.txt
 	$(call run_stage,route,METAL_STAGE_DIR=build/metal_eco/stage $(PINNED) $(PNR) eco/metal/route_changes.tcl)
 	python3 eco/metal/splice_routes.py $(METAL_START_DEF) build/metal_eco/stage/connected.def \
 		build/metal_eco/stage/routed_changes.def build/metal_eco/stage/spliced.def \
@@ -593,7 +593,7 @@ $(METAL_DEF): build/metal_eco/stage/stamp
 	cp build/metal_eco/stage/spliced.def $@
 
 # Write the database and the netlist of the changed layout
-build/metal_eco/$(DESIGN).odb $(METAL_NETLIST): $(METAL_DEF) eco/metal/database.tcl
+build/metal_eco/$(DESIGN).odb $(METAL_NETLIST): $(METAL_DEF) eco/metal/database.tcl $(METAL_OPTIONS)
 	METAL_DEF=$< METAL_PREFIX=build/metal_eco/$(DESIGN) $(PINNED) $(PNR) eco/metal/database.tcl
 
 # Time both modes at both corners on extracted parasitics, with no repair: the change closes with spares alone

@@ -10,7 +10,8 @@ plan, and rows T1 and T2 from changes to the specification that later runs calle
 were reviewed in the same way. Rows U1 to U7 are the findings on release 1.0 behind release 1.1
 and on its first build, and rows V1 to V12 come from the review of the plan's Clock trees,
 Decoupling cells and Spare cells sections, held before the first run of the 1.1 flow by
-reviewers given only the requirements and the plan.
+reviewers given only the requirements and the plan. Rows K1 to K5 come from the review of the
+plan's section Release 1.2, held before its first run in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -325,3 +326,46 @@ reviewers given only the requirements and the plan.
      - Moderate
      - Both definitions leave decap and fill out and count spares and taps as cells.
      - ``make check-floorplan-routed`` (runs/, record 12)
+   * - K1
+     - ``WRAPPED`` rises whenever word 1,023 is written, so a stop-when-full capture whose
+       last word is word 1,023 would set ``WRAP`` beside ``FULL`` with nothing overwritten. An
+       edge detector cleared by the configuration reset would also set ``WRAP`` again after a
+       reset of that domain alone that follows a wrapped ring capture.
+     - Serious
+     - ``WRAP`` is set only while ``STOP_WHEN_FULL`` is 0, and the copy of ``WRAPPED`` that
+       detects the edge has no clear and loads every cycle.
+     - Bench of version 2: a stop-when-full capture ending at word 1,023, and a
+       configuration reset alone after a wrap; model and RTL agree (runs/, record 18)
+   * - K2
+     - Both versions in one RTL and bench under a define would edit the frozen design's RTL
+       and the locked bench and model, resynthesize the base, and leave the mask comparison
+       against a rebuild that nothing ties to release 1.1.
+     - Serious
+     - Version 2 is a set of patches in ``eco/metal`` applied to copies under ``build/``,
+       named by ``design_metal_eco.json``. The digests of release 1.1's routed DEFs are in
+       runs/, and the metal stage stops unless its start matches.
+     - ``make metal-digest-broken`` (the check fails on one moved cell) and ``make
+       layout-digest-check`` on both rebuilt 1.1 levels (runs/, record 18)
+   * - K3
+     - A metal-only stage cannot add antenna diodes, and new nets between clusters 130 um
+       apart run 100 to 400 um, over what an ``and2_2`` input allows on met1 or met2 alone.
+     - Serious
+     - Antennas are cured by metal bridges alone, and the stage fails on an antenna left or a
+       cell added. The route of the change needed 5 bridges on 4 nets.
+     - Sign-off's antenna check on the new level (runs/, record 18)
+   * - K4
+     - About 60 of the 94 spare flip-flops are on ``clk_core``, and the three new registers
+       are ``clk_cfg``. A ``clk_core`` spare puts a register in the wrong domain, moving its
+       clock pin changes the tree, and a nearby ``clk_core`` chain would mix clocks.
+     - Serious
+     - Only spare flip-flops already on ``clk_cfg`` leaves are used (c027, c037, c048), each
+       stitched into a ``clk_cfg`` chain.
+     - Equivalence proof of the routed netlist, sign-off's frozen clock tree, the scan-chain
+       check and shift simulation on the new netlist (runs/, record 18)
+   * - K5
+     - The floorplan and scan checks exempt spares by their untouched pattern, so a used
+       spare reads as a broken spare and its cluster as short of its mix.
+     - Minor
+     - Both checks read the used spares from ``eco/metal/connections.tsv`` and take them as
+       ordinary cells and registers.
+     - ``make metal-eco-check`` (runs/, record 18)

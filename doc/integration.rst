@@ -6,8 +6,10 @@ rectangle, die 1,529.96 x 3,835.20 um (core 1,509.72 x 3,813.44 um), with eight 
 along its east edge. Its long west edge faces the DSP core and carries the observation bus,
 the debug outputs, and the clock and reset ports. The configuration port, interrupt,
 cross-trigger and scan ports are on the south edge, west of the macros. The block comes in
-two revisions, 80 MHz and 83.2 MHz. The second is a timing ECO of the first with the same
-outline, pins, macros, power grid and clock tree, so one chip floorplan serves both.
+three revisions: 80 MHz, 83.2 MHz, and 83.2 MHz with version 2 of the register interface.
+The second is a timing ECO of the first with the same outline, pins, macros, power grid and
+clock tree, and the third a change of the second in metal and vias alone, so one chip
+floorplan serves all three, and the third shares the second's base layers.
 
 The behaviour at the ports and registers is specified in *keighley-trc interface*, and the
 derivation of the figures below in *keighley-trc plan*.
@@ -254,9 +256,10 @@ ends adds to it, so the chip's own drop limit must leave the block its 3%.
 Hand-off views
 --------------
 
-``make signoff`` builds both revisions from a clean checkout, signs each off, and then
+``make signoff`` builds the three revisions from a clean checkout, signs each off, and then
 ``make handoff`` gathers the views and reports of each into its own folder,
-``build/handoff/base`` (80 MHz) and ``build/handoff/eco`` (83.2 MHz). None of them is
+``build/handoff/base`` (80 MHz), ``build/handoff/eco`` (83.2 MHz) and
+``build/handoff/metal_eco`` (83.2 MHz, version 2). None of them is
 committed. A revision's folder is written only from a sign-off of that very layout: the
 script compares the DEF and GDS that sign-off read with the ones built.
 
@@ -289,9 +292,9 @@ script compares the DEF and GDS that sign-off read with the ones built.
    * - ``ir/VPWR.log``, ``ir/VGND.log``
      - Sign-off's static IR-drop analysis of each rail at the workload's power
 
-The revisions differ as follows. Everything else (outline, pins, macros, power grid, clock
-tree and function) is the same, which the ECO's sign-off (its frozen table) and ``make eco-check``
-compare with the base.
+The revisions differ as follows. Everything else (outline, pins, macros, power grid and clock
+tree) is the same, which the ECOs' sign-off (their frozen tables), ``make eco-check`` and ``make
+metal-eco-check`` compare with the base.
 
 .. list-table::
    :header-rows: 1
@@ -299,15 +302,32 @@ compare with the base.
    * - Item
      - Base (80 MHz)
      - ECO (83.2 MHz)
+     - Metal ECO (83.2 MHz, version 2)
    * - ``clk_core``, ``clk_cfg`` periods in the SDC and the timing models
      - 12.5 and 25 ns
+     - 12.02 and 24.04 ns
      - 12.02 and 24.04 ns
    * - Cells
      - routed base database
      - the same cells: the ECO rounds of release 1.1 found nothing to repair at 12.02 ns
        (runs/, record 11). In release 1.0 one hold buffer was added and one buffer resized.
+     - the same cells and places as the ECO, with 23 spare cells joined to the logic by metal
+   * - ``ID.VERSION``
+     - 1
+     - 1
+     - 2
+   * - ``IRQ_STATUS[4]``, ``IRQ_ENABLE[4]`` (``WRAP``)
+     - read 0, writes ignored
+     - read 0, writes ignored
+     - the wrap interrupt, which also drives ``irq`` (*keighley-trc interface*, section
+       Version 2)
+   * - Scan chains
+     - as stitched
+     - as stitched
+     - three ``clk_cfg`` chains one register longer each
    * - Power and IR drop
      - workload at 12.5 ns
+     - workload at 12.02 ns
      - workload at 12.02 ns
 
 Open items
@@ -316,7 +336,7 @@ Open items
 Chip-level timing on these views has not been run. The block holds 94 clusters of spare cells
 (``spare_c*``, each with a tie cell ``spare_tie_c*``) and 1,400 pF of decap cells
 (``decap_*``) for later fixes; a metal-only change finds them by those names (*keighley-trc plan*, sections
-Decoupling cells and Spare cells). The Liberty views are OpenROAD timing
+Decoupling cells and Spare cells). The metal revision of release 1.2 used 23 of the 752 spares. The Liberty views are OpenROAD timing
 models of the routed block, whose arcs were not compared with flat timing of the block at a
 top level. The SRAM macros have a typical Liberty view only, so every figure that rests on
 their timing is an estimate.

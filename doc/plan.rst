@@ -853,3 +853,120 @@ runs/, record 08.
 0.15 ns, so that the round adds buffers, and counts what it touched. ``make eco-trial-dense``
 first puts decap into every plain site of six or more, so that the new cells can only land on
 decap, and fails unless the round clears decap under them and still routes clean.
+
+Release 1.2: a metal-only revision
+----------------------------------
+
+Release 1.2 adds a third revision for the next stepping. It keeps the base layers of the
+83.2 MHz revision and changes only metal and vias, to give version 2 of the interface:
+``ID.VERSION`` reads 2, and the ``WRAP`` interrupt (``IRQ_STATUS[4]``, ``IRQ_ENABLE[4]``)
+tells software that the ring has begun to overwrite its oldest words (*keighley-trc
+interface*, section Version 2). The two revisions of release 1.1 stay exactly as they were
+built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Function
+     - Start
+     - Signed off with
+   * - ``keighley_trc``
+     - 12.5 ns
+     - version 1
+     - synthesis
+     - ``signoff/keighley_trc.toml``
+   * - ``keighley_trc_eco``
+     - 12.02 ns
+     - version 1
+     - routed ``keighley_trc``
+     - ``signoff/keighley_trc_eco.toml`` (frozen logic and placement)
+   * - ``keighley_trc_metal_eco``
+     - 12.02 ns
+     - version 2
+     - routed ``keighley_trc_eco``
+     - ``signoff/keighley_trc_metal_eco.toml`` (frozen ports, pins, pin order, outline,
+       clock tree and base layers)
+
+Sources
+  The RTL, model, bench and scripts of release 1.1 are not edited, so that ``make`` rebuilds
+  both 1.1 revisions unchanged, and the locked bench and model stay locked. Version 2 is the
+  set of patches ``eco/metal/rtl.patch``, ``model.patch`` and ``bench.patch``, which ``make
+  metal-sources`` applies to copies under ``build/metal_eco/src``. ``design_metal_eco.json``
+  names the copies, and ``make test`` judges both versions. The patched bench keeps its twelve
+  runs and every check, and adds the version and ``WRAP`` checks to existing runs.
+
+Start
+  ``runs/release-1.1-layouts.sha256`` holds the digests of the two routed DEFs of release 1.1
+  (``make layout-digest`` wrote it from the release build; the ECO rounds repaired nothing, so
+  both DEFs are the same file). The metal stage stops unless the 83.2 MHz DEF that it starts
+  from has that digest, and ``make metal-digest-broken`` sees the check fail on a copy with
+  one cell moved by one site. ``make layout-digest-check`` holds both rebuilt 1.1 layouts to
+  the digests in every sign-off run.
+
+The change
+  The difference between version 1 and version 2 is three registers of the ``clk_cfg``
+  domain and the logic around them. The synthesized version-2 netlist is the reference, and
+  ``eco/metal/connections.tsv`` maps the difference onto spare cells: one row a pin, giving
+  the net that the pin is on after the change. The new logic takes its inputs from nets of
+  the routed version-1 netlist whose function the equivalence proof confirms, such as the
+  address decodes of ``IRQ_STATUS`` and ``IRQ_ENABLE``, the inverted write data bit 4 and the
+  reset of the register bank.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Function
+       - Spares
+     * - Copy of ``STATUS.WRAPPED``, loaded every cycle, never cleared
+       - flop (c048)
+     * - Wrap event: ``WRAPPED`` new, ``STOP_WHEN_FULL`` 0
+       - nor2 (c038), and2 (c028)
+     * - ``IRQ_STATUS[4]``: kept unless cleared by a write of 1, set by the event, cleared
+         in reset
+       - or2, and2, nor2, flop (c027), nor2 (c028)
+     * - ``IRQ_ENABLE[4]``: loaded by a write, cleared in reset
+       - mux2, and2, flop (c037)
+     * - ``irq``: the fifth cause joins the other four
+       - and2 (c038), or2 (c021)
+     * - Read data bit 4: ``IRQ_STATUS[4]`` or ``IRQ_ENABLE[4]`` by address
+       - mux2 (c027), mux2 (c028), inv, and2 (c039)
+     * - ``ID`` read: bit 8 cleared, bit 9 set
+       - nand2, nor2, buf (c037), inv, and2 (c029), or2 (c039)
+
+  That is 23 spares in 8 clusters: 6 and2, 4 nor2, 3 or2, 3 mux2, 2 inv, 1 nand2, 1 buf and
+  3 flip-flops. The enable is selected in c027, beside the ``nor2_1`` that decodes
+  ``IRQ_ENABLE``, and the ``ID`` decode is buffered, because their long branches loaded those
+  outputs past their slew and load limits (runs/, record 18). The three flip-flops are spares already on ``clk_cfg`` leaves (c027 on the
+  leaf of the other ``IRQ_STATUS`` bits, c037 and c048), so the clock tree is not touched and
+  no register changes domain. Each is stitched by metal into a ``clk_cfg`` chain between two
+  neighbouring registers, with its scan enable from the same ``scan_en`` net as the register
+  behind it. Their resets stay tied off, and they are cleared through their data, as the
+  registers beside them are. No spare was missing from the clusters around the register
+  bank.
+
+Metal stage
+  ``make metal-eco`` moves the table's pins onto their nets in the DEF and takes the wires off
+  every changed net (53 nets, 22 of them new). In a separate session of the router, read from
+  that DEF, every other net is made special wiring with its shapes unchanged, so that the
+  router keeps its metal, and only the changed nets are routed. A net with wire over a pin of a
+  changed net stays ordinary, so that the router may move it aside to reach the pin. The
+  routes of the changed nets, and of each such net that the router did move, are then spliced
+  into the DEF, which otherwise stays as it was. Antennas are cured by metal bridges alone, and
+  the stage fails on a routing violation of a routed net, an antenna left or a cell added, so a
+  diode is never placed. No cell is added, removed, resized or moved, and decap and fill stay.
+
+  The stage then writes the database, the netlist, the GDS and the views, times both modes at
+  ss and ff on extracted parasitics at 12.02 ns with no repair (it fails if any slack is
+  negative), and draws the changed nets.
+
+Checks
+  Beside sign-off, which holds the new level to its ``[frozen]`` table and to cell counts of
+  zero added, removed, resized and moved, the project's checks are: the equivalence proof of
+  the routed version-2 netlist against the version-2 RTL from a reset (``make
+  equivalence-metal``, seen to fail on the version-1 netlist); the mask comparison of the new
+  GDS with the 83.2 MHz revision's on every layer below ``mcon``; the supply wiring and macros
+  against the base, as for the timing ECO; the floorplan and scan checks with the used spares
+  read from the table as ordinary cells and registers; and the scan shift simulation through
+  every chain of the new netlist.

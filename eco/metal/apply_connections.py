@@ -6,6 +6,7 @@ import re
 import sys
 
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+PATCH = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
 
 
 def read_table(path):
@@ -80,6 +81,7 @@ def main():
     parser.add_argument("out", help="DEF with the new connections, the changed nets left unrouted")
     parser.add_argument("--lef", action="append", default=[], help="LEF files of the cells, for pin directions")
     parser.add_argument("--changed", required=True, help="file to list the changed nets in")
+    parser.add_argument("--patches", required=True, help="file to list every other net's metal patches in")
     options = parser.parse_args()
 
     rows = read_table(options.table)
@@ -189,6 +191,18 @@ def main():
     with open(options.changed, "w") as out:
         for name in sorted(changed):
             out.write(name + "\n")
+
+    # List the patches of the other nets, which the router's path walk does not return, as boxes
+    patches = 0
+    with open(options.patches, "w") as out:
+        for name in order:
+            if name in changed or nets[name]["lines"] is None:
+                continue
+            for layer, x, y, x1, y1, x2, y2 in PATCH.findall(" ".join(nets[name]["lines"])):
+                x, y = int(x), int(y)
+                out.write(f"{name} {layer} {x + int(x1)} {y + int(y1)} {x + int(x2)} {y + int(y2)}\n")
+                patches += 1
+    print(f"apply_connections: {patches} metal patches of the other nets listed in {options.patches}")
     new = sum(1 for name in changed if nets[name]["lines"] is None)
     print(f"apply_connections: {len(rows)} pins moved, {len(changed)} nets changed ({new} new), written to {options.out}")
 

@@ -19,6 +19,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $stage_dir/connected.def
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set cells_before [llength [$block getInsts]]
 
 set stream [open $stage_dir/changed_nets.txt]
@@ -66,12 +67,22 @@ proc near_pin {x0 y0 x1 y1} {
     return 0
 }
 
+# Read the metal patches of the other nets, which the path walk below does not return
+set patches {}
+set stream [open $stage_dir/patches.txt]
+while {[gets $stream line] >= 0} {
+    lassign [split $line] name layer x0 y0 x1 y1
+    dict lappend patches $name [list [$tech findLayer $layer] $x0 $y0 $x1 $y1]
+}
+close $stream
+
 # Turn every other net's wires into special wiring
 # The router moves wires that it finds in its way, also those of nets that it does not route. As special
 # wiring they are fixed shapes that it routes around, so every net but the changed ones keeps its metal.
 # A net with wire over a changed net's pin stays ordinary, so that the router can move it aside to reach
-# the pin, and the splice takes its wires from this route too.
+# the pin, and the splice takes its wires from this route too. Clock nets are held wherever they lie.
 set held 0
+set held_nets {}
 set released {}
 set shapes 0
 set path [odb::dbWirePath]
@@ -109,7 +120,15 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$over_pin} {
+    if {[dict exists $patches [$net getName]]} {
+        foreach box [dict get $patches [$net getName]] {
+            lappend boxes $box
+            if {!$over_pin && [lsearch -exact $low_layers [[lindex $box 0] getName]] >= 0} {
+                set over_pin [near_pin {*}[lrange $box 1 end]]
+            }
+        }
+    }
+    if {$over_pin && [$net getSigType] ne "CLOCK"} {
         lappend released [$net getName]
         continue
     }
@@ -120,6 +139,7 @@ foreach net [$block getNets] {
     }
     odb::dbWire_destroy $wire
     $net setSpecial
+    lappend held_nets $net
     incr held
 }
 set stream [open $stage_dir/released_nets.txt w]
@@ -163,5 +183,12 @@ if {$violations > 0 || $antennas > 0 || $cells_after != $cells_before} {
 }
 
 # Write the routed change for the splice into the layout
+# The held nets' shapes are dropped first: the splice keeps their wiring from the start, and the DEF writer
+# cannot write a patch as a special path.
+foreach net $held_nets {
+    foreach special [$net getSWires] {
+        odb::dbSWire_destroy $special
+    }
+}
 write_def $stage_dir/routed_changes.def
 stage_banner "metal route: written to $stage_dir/routed_changes.def"
