@@ -5,6 +5,37 @@ This document gives what you can see of the trace unit at its ports and register
 complete enough to build a testbench or a driver from. The derivation of sizes, budgets and
 the floorplan is in the keighley-trc plan.
 
+Revisions
+---------
+
+The block is built as three revisions, each a level of its own, with the same ports. Version 2
+adds an interrupt that tells software when a ring capture begins to overwrite its oldest words
+(see `Wrap interrupt`_). Where this document gives a field or a case for one version only, it
+says so. Everything else holds for all three revisions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``clk_core`` period
+     - ``clk_cfg`` period
+     - ``ID.VERSION``
+   * - ``keighley_trc``
+     - 12.5 ns (80 MHz)
+     - 25 ns
+     - 1
+   * - ``keighley_trc_eco``
+     - 12.02 ns (83.2 MHz)
+     - 24.04 ns
+     - 1
+   * - ``keighley_trc_metal_eco``
+     - 12.02 ns (83.2 MHz)
+     - 24.04 ns
+     - 2
+
+A driver that serves every revision should read ``ID.VERSION`` and use the wrap interrupt only
+when it reads 2.
+
 Clocks and resets
 -----------------
 
@@ -16,7 +47,8 @@ Clocks and resets
      - Description
    * - ``clk_core``
      - in
-     - Core clock, 12.5 ns (80 MHz). Times the observation bus, trigger, encoder, packer and buffer.
+     - Core clock, 12.5 ns (80 MHz) or 12.02 ns (83.2 MHz) by revision. Times the observation
+       bus, trigger, encoder, packer and buffer.
    * - ``clk_cfg``
      - in
      - Configuration clock, ``clk_core`` divided by two outside the block. Each rising edge of
@@ -68,7 +100,8 @@ Reset of the core domain alone
   capture stays off after the reset ends until software writes ``CTRL.ENABLE`` again. A
   buffer read that is in progress when the core reset starts, or that arrives during it,
   completes with SLVERR. A write of ``CTRL`` that sets ``ENABLE`` during a core reset
-  completes with SLVERR and has no effect. Other register accesses complete normally.
+  completes with SLVERR and has no effect. Other register accesses complete normally, and
+  ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values.
 
 Reset of the configuration domain alone
   While ``rst_cfg_n`` acts, every AXI ready and valid output is 0, so no transfer is
@@ -76,7 +109,8 @@ Reset of the configuration domain alone
   returns to its reset value. A transaction that was in progress is lost, so the AXI master
   must be reset with the block. The core domain keeps running. The cleared ``CTRL.ENABLE``
   reaches it at a ``clk_core`` edge and stops any capture in progress exactly as a write of
-  ``ENABLE`` = 0 would (see `Sequencer`_).
+  ``ENABLE`` = 0 would (see `Sequencer`_). ``STATUS.WRAPPED`` keeps its value, and in version 2
+  a wrap that came before the reset does not set ``IRQ_STATUS.WRAP`` again after it.
 
 After either reset ends, an AXI access that starts in the first ``clk_cfg`` cycle is served
 normally.
@@ -423,7 +457,8 @@ Stop mode (``CTRL.STOP_WHEN_FULL`` = 1)
   A record whose last bit would fall beyond word 1,023 is dropped whole. ``DROPPED`` counts
   it, ``STATUS.FULL`` and ``IRQ_STATUS.FULL`` are set, the partial word is written, and the
   state becomes DONE. No later bundle is traced. A stop condition on that same bundle is not
-  recorded, since its record is the one dropped.
+  recorded, since its record is the one dropped. When the last word written is word 1,023,
+  the write pointer returns to 0 and ``STATUS.WRAPPED`` is set, as at a wrap in ring mode.
 
 ``DROPPED`` is 0 after every capture in ring mode.
 
@@ -471,7 +506,7 @@ All registers are 32 bits. Fields not named read as 0 and ignore writes.
    * - 0x0000
      - ``ID``
      - RO
-     - [31:16] 0x5452, [15:8] version 1, [4:0] ``NUM_COMPARATORS``
+     - [31:16] 0x5452, [15:8] version (1 or 2, see `Revisions`_), [4:0] ``NUM_COMPARATORS``
    * - 0x0004
      - ``CTRL``
      - RW
@@ -483,11 +518,11 @@ All registers are 32 bits. Fields not named read as 0 and ignore writes.
    * - 0x000C
      - ``IRQ_STATUS``
      - RW1C
-     - [0] ``TRIG``, [1] ``DONE``, [2] ``FULL``, [3] ``HALT``
+     - [0] ``TRIG``, [1] ``DONE``, [2] ``FULL``, [3] ``HALT``, [4] ``WRAP`` (version 2)
    * - 0x0010
      - ``IRQ_ENABLE``
      - RW
-     - [3:0], as ``IRQ_STATUS``
+     - [4:0], as ``IRQ_STATUS``
    * - 0x0014
      - ``WRITE_PTR``
      - RO
@@ -533,7 +568,9 @@ All registers are 32 bits. Fields not named read as 0 and ignore writes.
      - RO
      - Readback
 
-Every register resets to 0. ``irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is nonzero.
+Every register resets to 0. ``irq`` is 1 while ``IRQ_STATUS & IRQ_ENABLE`` is nonzero. In
+version 1, bit 4 of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` reads as 0 and ignores writes, so
+both registers have four bits there.
 
 Responses
   * Settings (marked *setting*) change only while ``CTRL.ENABLE`` is 0 and the sequencer
@@ -554,13 +591,79 @@ Order of requests
   write is served first. Write address and data may arrive in either order or together. The
   slave may hold any ready low for any number of cycles, and a response may take any number
   of cycles. A write takes effect before its response is valid, so a read that follows it
-  sees the new value.
+  sees the new value. A read of ``STATUS`` or ``IRQ_STATUS`` returns the value that the
+  register holds in the ``clk_cfg`` cycle that ends at the edge at which ``s_axi_rvalid``
+  rises for it.
 
 Cross-trigger and interrupt outputs
   A trigger, a stop and a full buffer each give one event to the configuration domain. The
   core domain holds each event for two ``clk_core`` cycles, which always span exactly one
   ``clk_cfg`` edge, so ``xtrig_out`` and each ``IRQ_STATUS`` bit see it once. Each event
   happens at most once between arming and disabling.
+
+Interrupt status
+  A cause sets its bit of ``IRQ_STATUS`` at a ``clk_cfg`` edge, and the bit stays 1 until
+  software clears it. A write of ``IRQ_STATUS`` clears each bit written as 1 and leaves the
+  others. Like every register write, it takes effect at the ``clk_cfg`` edge at which
+  ``s_axi_bvalid`` rises for it. When a cause sets a bit at the same edge at which a write
+  clears it, the set wins and the bit stays 1. ``irq`` is loaded at the same edges as the
+  two registers, so it rises at the edge that sets an enabled bit.
+
+Wrap interrupt
+--------------
+
+In version 2, ``IRQ_STATUS.WRAP`` tells software that a ring capture has begun to overwrite
+its oldest words, so that you can read the buffer out or stop the capture in time. It is set
+only in ring mode (``CTRL.STOP_WHEN_FULL`` = 0), and it is cleared, enabled into ``irq`` and
+reset like the other four bits.
+
+The configuration domain keeps a copy of ``STATUS.WRAPPED`` to find the wrap. The copy is
+loaded at every ``clk_cfg`` edge, also while either domain is in reset, and has no reset.
+``WRAP`` is set at a ``clk_cfg`` edge at which ``STATUS.WRAPPED`` is 1, the copy is 0 and
+``CTRL.STOP_WHEN_FULL`` is 0, which is the first ``clk_cfg`` edge that sees ``WRAPPED`` at 1
+after it was 0. ``WRAPPED`` is set at a ``clk_core`` edge, so ``WRAP`` follows one or two
+``clk_core`` cycles later, at the next ``clk_cfg`` edge. ``irq`` rises at that same edge when
+``IRQ_ENABLE.WRAP`` is 1. A read of ``STATUS`` whose ``s_axi_rvalid`` rises at that edge is
+therefore the first to return ``WRAPPED`` at 1, and a read of ``IRQ_STATUS`` returns ``WRAP``
+at 1 from the next ``clk_cfg`` edge on. Only arming and a core reset clear ``WRAPPED``, so
+``WRAP`` is set at most once between one arming and the next.
+
+.. list-table:: Wrap interrupt cases (version 2)
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - First wrap of a ring capture
+     - ``WRAP`` is set at the first ``clk_cfg`` edge that sees ``STATUS.WRAPPED`` at 1, and
+       ``irq`` rises at that edge if ``IRQ_ENABLE.WRAP`` is 1.
+   * - Later wraps of the same capture
+     - Nothing is set. A ``WRAP`` that software has cleared stays 0 until a wrap after the next
+       arming.
+   * - Write of 1 to ``IRQ_STATUS.WRAP`` at the edge that sets it
+     - The set wins. ``WRAP`` is 1 after the edge and ``irq`` rises if it is enabled.
+   * - Write of 1 to ``IRQ_STATUS.WRAP`` after it was set
+     - ``WRAP`` is 0 and stays 0, although ``WRAPPED`` is still 1.
+   * - Refused write of ``IRQ_STATUS`` or ``IRQ_ENABLE``, for example one with
+       ``s_axi_wstrb`` other than ``4'b1111``
+     - SLVERR and no effect. ``WRAP`` and ``IRQ_ENABLE.WRAP`` keep their values.
+   * - Stop-mode capture whose last word written is word 1,023
+     - ``STATUS.WRAPPED`` is 1 and ``WRITE_PTR`` is 0, but ``WRAP`` is not set, then or after a
+       later write of ``CTRL`` that clears ``STOP_WHEN_FULL``.
+   * - Arming again after a wrap
+     - Arming clears ``WRAPPED``, and the copy follows at the next ``clk_cfg`` edge, so the next
+       wrap sets ``WRAP`` again.
+   * - Core reset alone
+     - ``WRAPPED`` is cleared. ``WRAP`` and ``IRQ_ENABLE.WRAP`` keep their values. The next
+       wrap, after the next arming, sets ``WRAP``.
+   * - Configuration reset alone
+     - ``WRAP`` and ``IRQ_ENABLE.WRAP`` return to 0 and ``irq`` is 0. ``WRAPPED`` keeps its
+       value. A wrap that came before the reset does not set ``WRAP`` after it, although
+       ``WRAPPED`` is still 1, because the copy has loaded ``WRAPPED`` during the reset.
+   * - Both resets
+     - ``WRAP``, ``IRQ_ENABLE.WRAP`` and ``WRAPPED`` are 0 after the resets, and ``WRAP`` stays
+       0 until a wrap after the next arming.
+   * - Wrap while the configuration domain is in reset
+     - Nothing is set, during the reset or after it.
 
 Cases where requests meet
 -------------------------
@@ -581,6 +684,8 @@ Cases where requests meet
      - That bundle is the only one traced. Its record has ``START``, ``STOP`` and a timestamp.
    * - Halt and trigger conditions on one bundle
      - Both act in the same cycle.
+   * - An ``IRQ_STATUS`` bit set and cleared at the same ``clk_cfg`` edge
+     - The set wins and the bit stays 1.
    * - ``ENABLE`` cleared in the same cycle as a stop condition
      - The bundle is the last traced and the state becomes DISABLED. ``IRQ_STATUS.DONE`` is
        not set, since the state never reads DONE.
