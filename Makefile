@@ -300,7 +300,8 @@ scan-shift: $(SCAN_NETLIST) scripts/scan_chains.py
 	@mkdir -p build/scan_shift
 	python3 scripts/scan_chains.py $(SCAN_NETLIST) --top $(DESIGN) --cells $(CELL_PORTS) --cells $(SRAM_MODEL) \
 		--clock clk_core --clock clk_cfg --hold scan_mode=1 --hold rst_core_n=1 --hold rst_cfg_n=1 \
-		$(foreach pattern,$(SCAN_OFF_CHAIN),--off-chain '$(pattern)') --bench build/scan_shift/scan_shift_tb.sv
+		$(foreach pattern,$(SCAN_OFF_CHAIN),--off-chain '$(pattern)') $(if $(SCAN_USED_SPARES),--used-spares $(SCAN_USED_SPARES)) \
+		--bench build/scan_shift/scan_shift_tb.sv
 	@start=$$(date +%s); status=0; \
 	$(call SCAN_SHIFT,$(SCAN_NETLIST)) > build/scan_shift/scan_shift.log 2>&1 || status=$$?; \
 	grep "scan_shift:" build/scan_shift/scan_shift.log || tail -20 build/scan_shift/scan_shift.log; \
@@ -347,6 +348,7 @@ METAL_CHECKS := equivalence-metal equivalence-metal-broken metal-digest-broken l
 
 signoff: gds views eco metal-eco $(OWN_CHECKS) $(METAL_CHECKS)
 	$(MAKE) scan-shift SCAN_NETLIST=build/eco/$(DESIGN).v
+	$(MAKE) scan-shift SCAN_NETLIST=build/metal_eco/$(DESIGN).v SCAN_USED_SPARES=$(METAL_TABLE)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -548,7 +550,8 @@ METAL_TABLE := eco/metal/connections.tsv
 LAYOUT_DIGEST := runs/release-1.1-layouts.sha256
 METAL_DEF := build/metal_eco/$(DESIGN).def
 
-.PHONY: metal-eco layout-digest layout-digest-check metal-digest-broken metal-eco-check equivalence-metal-broken
+.PHONY: metal-eco layout-digest layout-digest-check metal-digest-broken metal-eco-check metal-eco-check-broken \
+	equivalence-metal-broken
 
 define check_start_digest
 	@expected=$$(awk '$$2 == "$(METAL_START_DEF)" {print $$1}' $(LAYOUT_DIGEST)); \
@@ -663,3 +666,65 @@ equivalence-metal-broken: $(METAL_SOURCE)/stamp build/eco/$(DESIGN).v $(METAL_SY
 	if ! $(PROVE_DIFFERS) build/metal_eco/equivalence_broken/prove.log; then \
 		echo "equivalence-metal-broken: the proof did not find the version-1 netlist different (exit $$status)"; exit 1; fi; \
 	echo "equivalence-metal-broken: the proof failed on the version-1 netlist, as it must"
+
+# Compare the metal revision with the 83.2 MHz one: no instance added, resized or moved, macros and supply
+# wiring unchanged, every layer below mcon the same, and the floorplan and scan targets with the table's
+# spares in use
+.PHONY: mask-compare mask-compare-broken check-floorplan-metal scan-check-metal used-spares-broken
+
+metal-eco-check: $(METAL_DEF) scripts/eco_changes.py scripts/eco_frozen.py mask-compare check-floorplan-metal scan-check-metal
+	python3 scripts/eco_changes.py $(METAL_START_DEF) $(METAL_DEF) --limit 0 --table build/metal_eco/changes.txt
+	python3 scripts/eco_frozen.py $(METAL_START_DEF) $(METAL_DEF)
+
+metal-eco-check-broken: mask-compare-broken used-spares-broken
+
+mask-compare: build/eco/$(DESIGN).gds build/metal_eco/$(DESIGN).gds scripts/mask_compare.py
+	@mkdir -p build/check_metal
+	$(PYTHON_EXE) scripts/mask_compare.py build/eco/$(DESIGN).gds build/metal_eco/$(DESIGN).gds \
+		--report build/check_metal/mask_compare.txt
+
+# See the comparison fail on a copy of the 83.2 MHz GDS with one cell moved by one site
+mask-compare-broken: build/eco/$(DESIGN).gds scripts/mask_compare.py scripts/gds_move_cell.py
+	@mkdir -p build/check_metal
+	$(PYTHON_EXE) scripts/gds_move_cell.py $< build/check_metal/moved.gds
+	@status=0; $(PYTHON_EXE) scripts/mask_compare.py $< build/check_metal/moved.gds --report build/check_metal/moved.txt \
+		> build/check_metal/moved.log 2>&1 || status=$$?; \
+	grep "mask_compare: FAIL\|mask_compare: PASS" build/check_metal/moved.log; \
+	if [ $$status -ne 1 ]; then echo "mask-compare-broken: the comparison ended with exit $$status on a moved cell"; exit 1; fi; \
+	echo "mask-compare-broken: the comparison failed on the GDS with a moved cell, as it must"
+
+USED_SPARE_TRACE = python3 scripts/scan_chains.py --top $(DESIGN) --cells $(CELL_PORTS) --cells $(SRAM_MODEL) \
+	--clock clk_core --clock clk_cfg $(foreach pattern,$(SCAN_OFF_CHAIN),--off-chain '$(pattern)')
+
+check-floorplan-metal: $(METAL_DEF) $(METAL_TABLE) scripts/check_floorplan.tcl
+	CHECK_DEF=$(METAL_DEF) CHECK_USED_SPARES=$(METAL_TABLE) $(OPENROAD) scripts/check_floorplan.tcl
+
+scan-check-metal: $(METAL_NETLIST) $(METAL_TABLE) scripts/scan_chains.py
+	$(USED_SPARE_TRACE) $(METAL_NETLIST) --used-spares $(METAL_TABLE)
+
+# See both checks fail on used spares that break their rules: $(call used_spare_case,NAME,COMMAND,MESSAGE)
+define used_spare_case
+	@status=0; $(2) > build/check_metal/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 0 ]; then echo "used-spares-broken: $(1) passed"; exit 1; fi; \
+	grep "$(3)" build/check_metal/$(1).log || { tail -5 build/check_metal/$(1).log; echo "used-spares-broken: $(1) missed '$(3)'"; exit 1; }; \
+	echo "used-spares-broken: $(1) failed with exit $$status, as it must"
+endef
+
+used-spares-broken: build/route/$(DESIGN).def build/route/$(DESIGN).v build/stitch/$(DESIGN).def $(METAL_DEF) $(METAL_NETLIST) \
+	$(METAL_TABLE) scripts/check_floorplan.tcl scripts/scan_chains.py scripts/break_floorplan.py scripts/break_netlist.py
+	@mkdir -p build/check_metal
+	printf 'spare_c000_flop D spare_lo_c000\n' > build/check_metal/off_chain.tsv
+	printf 'spare_c001_nand2 A spare_lo_c001\n' > build/check_metal/other_spare.tsv
+	printf 'spare_c000_flop D no_such_net\nspare_c999_inv A no_such_net\n' > build/check_metal/astray.tsv
+	flop=$$(awk '$$1 ~ /^spare_c[0-9]+_flop$$/ {print $$1; exit}' $(METAL_TABLE)); \
+		awk -v flop=$$flop '$$1 != flop' $(METAL_TABLE) > build/check_metal/without_flop.tsv
+	python3 scripts/break_netlist.py build/route/$(DESIGN).v build/check_metal/broken.v
+	python3 scripts/break_floorplan.py build/stitch/$(DESIGN).def build/check_metal/broken_spare_input.def --fault spare_input
+	$(call used_spare_case,trace_off_chain,$(USED_SPARE_TRACE) build/route/$(DESIGN).v --used-spares build/check_metal/off_chain.tsv,spare_c000_flop is a used spare)
+	$(call used_spare_case,check_off_chain,CHECK_DEF=build/route/$(DESIGN).def CHECK_USED_SPARES=build/check_metal/off_chain.tsv $(OPENROAD) scripts/check_floorplan.tcl,off the chains or off scan_en spare_c000_flop)
+	$(call used_spare_case,trace_unnamed,$(USED_SPARE_TRACE) build/check_metal/broken.v --used-spares build/check_metal/other_spare.tsv,spare_c000_flop matches .* does not name it)
+	$(call used_spare_case,check_unnamed,CHECK_DEF=build/check_metal/broken_spare_input.def CHECK_USED_SPARES=build/check_metal/other_spare.tsv $(OPENROAD) scripts/check_floorplan.tcl,take a signal spare_c000_nand2)
+	$(call used_spare_case,trace_astray,$(USED_SPARE_TRACE) build/route/$(DESIGN).v --used-spares build/check_metal/astray.tsv,spare_c999_inv is a used spare)
+	$(call used_spare_case,check_astray,CHECK_DEF=build/route/$(DESIGN).def CHECK_USED_SPARES=build/check_metal/astray.tsv $(OPENROAD) scripts/check_floorplan.tcl,2 pins not on their nets)
+	$(call used_spare_case,trace_metal_unnamed,$(USED_SPARE_TRACE) $(METAL_NETLIST) --used-spares build/check_metal/without_flop.tsv,does not name it)
+	$(call used_spare_case,check_metal_unnamed,CHECK_DEF=$(METAL_DEF) CHECK_USED_SPARES=build/check_metal/without_flop.tsv $(OPENROAD) scripts/check_floorplan.tcl,take a signal spare_c)

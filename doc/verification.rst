@@ -84,6 +84,62 @@ simulator has no X, so there the model returns the complement of the old word, w
 inverted when the new word equals that complement. The word then differs from both the old
 and the new data, and a read that races a write fails any data check.
 
+Version 2
+---------
+
+The third revision's bench is ``tb/keighley_trc_tb.sv`` with ``eco/metal/bench.patch``, and its
+model ``model/trc_model.sv`` with ``eco/metal/model.patch``. ``make metal-sources`` applies both,
+with the RTL patch, to copies under ``build/metal_eco/src``, and ``design_metal_eco.json`` names
+the copies. The patched bench keeps the twelve runs and every check above, and adds these to
+existing runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run
+   * - ``ID.VERSION`` reads 2
+     - every run at power-on, ``axi``
+   * - ``IRQ_ENABLE[4]`` reads back, and refused writes of ``IRQ_STATUS`` and ``IRQ_ENABLE``
+       with partial strobes change nothing
+     - ``axi``
+   * - ``WRAP`` is set at the first ``clk_cfg`` edge that sees ``STATUS.WRAPPED`` at 1, by
+       single reads swept over repeated identical captures
+     - ``events``
+   * - A clear swept from two ``clk_cfg`` cycles before to two after the set edge: the set wins
+     - ``events``
+   * - Later wraps set nothing, and ``IRQ_ENABLE.WRAP`` masks ``irq``
+     - ``events``, ``axi``
+   * - A stop-when-full capture whose last word is word 1,023: ``WRAPPED`` 1, ``WRITE_PTR`` 0,
+       no ``WRAP``, also after ``STOP_WHEN_FULL`` is cleared
+     - ``stop_full``
+   * - Arming again after a wrap sets ``WRAP`` at the next wrap
+     - ``events``, ``resets``
+   * - A core reset alone keeps ``WRAP`` and clears ``WRAPPED``
+     - ``resets``
+   * - A configuration reset alone after a wrapped ring capture: no new ``WRAP``, and ``irq``
+       stays 0 with ``WRAP`` enabled, from the first ``clk_cfg`` cycle after the reset
+     - ``resets``
+   * - Both resets, then a new wrap
+     - ``resets``
+
+Every check of ``IRQ_STATUS`` takes ``WRAP`` from the model, and the new checks compare the
+model, the block and the outcome that the specification gives. The bench was also run on
+stand-in versions of the register bank with six faults (the copy of ``WRAPPED`` given a
+reset, ``WRAP`` set on the level of ``WRAPPED``, ``STOP_WHEN_FULL`` ignored, the clear winning
+over the set, ``IRQ_ENABLE[4]`` unconnected, ``WRAP`` one edge late), and the runs meant for
+each fault failed on it.
+
+Weaknesses of the version-2 bench:
+
+* The case of a wrap while the configuration domain is in reset is specified but not
+  checked.
+* The model sets ``WRAP`` a few cycles before the block does, so the bench lets the model
+  follow clears only where no wrap is near, and orders the clear itself in the sweep.
+* The exact-edge check rests on identical captures wrapping at the same edge, which the bench
+  checks, and on the read timing that the specification gives for ``STATUS`` and
+  ``IRQ_STATUS``.
+
 Known weaknesses
 ----------------
 

@@ -284,6 +284,43 @@ foreach bterm [$block getBTerms] {
 }
 expect {[llength $misplaced] == 0} "every signal pin in a group, supply pins at the $strap_layer_horizontal strap ends [lsort -unique $misplaced]"
 
+# Read the connection table of a metal change, and hold the DEF to it
+# Its spare cells are in use, so they are held to the rules of working cells and counted in their clusters.
+set used {}
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+    set table $::env(CHECK_USED_SPARES)
+    if {[catch {open $table} channel]} {
+        puts "check: FAIL  the connection table $table cannot be read"
+        exit 1
+    }
+    set rows 0
+    set astray {}
+    foreach line [split [read $channel] "\n"] {
+        set words [regexp -all -inline {\S+} $line]
+        if {![llength $words] || [string index [lindex $words 0] 0] eq "#"} continue
+        incr rows
+        if {[llength $words] != 3} {
+            lappend astray "a row of [llength $words] words"
+            continue
+        }
+        lassign $words name pin net_name
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+            lappend astray "$name/$pin (not in the DEF)"
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne $net_name} {
+            lappend astray "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not $net_name"
+        }
+        if {[string match $spare_pattern $name]} { dict set used $inst 1 }
+    }
+    close $channel
+    expect {$rows > 0 && [llength $astray] == 0} \
+        "$rows rows in $table, [llength $astray] pins not on their nets, [dict size $used] spare cells in use [lrange $astray 0 2]"
+}
+
 # Find the spare cells: a name that matches the pattern, every data input on a tie cell and every output unloaded.
 # A cell that matches the name alone is held to the rules of a working cell.
 proc tied {net} {
@@ -296,7 +333,7 @@ proc tied {net} {
 set spares {}
 set false_spares {}
 foreach inst [$block getInsts] {
-    if {![string match $spare_pattern [$inst getName]]} continue
+    if {![string match $spare_pattern [$inst getName]] || [dict exists $used $inst]} continue
     set idle 1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -317,7 +354,7 @@ expect {[llength $false_spares] == 0} \
 
 # Check that each cluster holds the whole mix within its span of the centroid
 set clusters {}
-foreach inst [dict keys $spares] {
+foreach inst [concat [dict keys $spares] [dict keys $used]] {
     set box [$inst getBBox]
     if {![regexp {^spare_(c[0-9]+)_(.+)$} [$inst getName] -> cluster kind]} {
         set cluster [$inst getName]
@@ -349,8 +386,9 @@ dict for {cluster cells} $clusters {
     set widest [expr {max($widest, $spread)}]
     lappend centroids $cx $cy
 }
-expect {[dict size $clusters] > 0 && [llength $short] == 0} [format "%d spare clusters, %d holding the %d kinds of the mix within %.0f um of the centroid (widest %.1f um) %s" \
-    [dict size $clusters] [expr {[dict size $clusters] - [llength $short]}] [expr {[llength $spare_mix] / 2}] $spare_span $widest [lrange $short 0 2]]
+set in_use [expr {[dict size $used] ? ", [dict size $used] of their cells in use" : ""}]
+expect {[dict size $clusters] > 0 && [llength $short] == 0} [format "%d spare clusters, %d holding the %d kinds of the mix within %.0f um of the centroid (widest %.1f um)%s %s" \
+    [dict size $clusters] [expr {[dict size $clusters] - [llength $short]}] [expr {[llength $spare_mix] / 2}] $spare_span $widest $in_use [lrange $short 0 2]]
 
 # Check that every register lies within reach of a cluster
 set worst 0.0
@@ -379,9 +417,14 @@ expect {$registers > 0 && $worst <= $spare_reach} \
 # Check that every spare flop is clocked from a clock port
 set clock_nets [lmap clock $scan_clocks { list [[$block findBTerm $clock] getNet] 0 }]
 set spare_flops {}
+set used_flops {}
 set unclocked {}
 foreach inst [$block getInsts] {
     if {![string match $spare_pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    if {[dict exists $used $inst]} {
+        lappend used_flops $inst
+        continue
+    }
     lappend spare_flops $inst
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [source_net [$clock getNet]] ni $clock_nets} { lappend unclocked [$inst getName] }
@@ -435,6 +478,14 @@ if {![dict size $stitched]} {
 }
 set chained [lmap flop $spare_flops { if {![dict exists $on_chain $flop]} continue; $flop getName }]
 expect {[llength $chained] == 0} "[llength $chained] spare flops on a scan chain [lrange $chained 0 2]"
+if {[dict size $used]} {
+    set off_chain [lmap flop $used_flops {
+        if {[dict exists $on_chain $flop] && [source_net [[$flop findITerm SCE] getNet]] eq [list $scan_enable 0]} continue
+        $flop getName
+    }]
+    expect {[llength $off_chain] == 0} \
+        "[llength $used_flops] spare flops in use, [llength $off_chain] of them off the chains or off scan_en [lrange $off_chain 0 2]"
+}
 
 if {$failures} {
     puts "check: $failures failures in $::env(CHECK_DEF)"

@@ -291,6 +291,29 @@ class Netlist:
         return True
 
 
+def read_used_spares(path, pattern):
+    """Spare cells named in a connection table of instance, pin and net, with the DEF's escapes taken out"""
+    used = set()
+    rows = 0
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        sys.exit(f"scan_chains: FAIL, the connection table cannot be read: {error}")
+    for number, line in enumerate(lines, 1):
+        if not line.strip() or line.lstrip().startswith("#"):
+            continue
+        rows += 1
+        words = line.split()
+        if len(words) != 3:
+            sys.exit(f"scan_chains: FAIL, line {number} of {path} does not hold an instance, a pin and a net")
+        instance = re.sub(r"\\(.)", r"\1", words[0])
+        if fnmatch.fnmatchcase(instance, pattern):
+            used.add(instance)
+    if not rows:
+        sys.exit(f"scan_chains: FAIL, the connection table {path} holds no row")
+    return used
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and write a shift bench")
     parser.add_argument("netlist")
@@ -304,6 +327,7 @@ def main():
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held through the shift")
     parser.add_argument("--off-chain", action="append", default=[], help="pattern of flops that may hold in place")
     parser.add_argument("--spare", default="spare_c*", help="pattern of spare cells, exempt when tied and unloaded")
+    parser.add_argument("--used-spares", help="connection table of a metal change, whose spare cells are in use")
     parser.add_argument("--extra", type=int, default=64, help="cycles shifted beyond twice the longest chain")
     options = parser.parse_args()
     clocks = options.clock or ["clk_core", "clk_cfg"]
@@ -316,6 +340,17 @@ def main():
           f"in {time.time() - started:.1f} s", flush=True)
     faults = []
 
+    # Take the spare cells of the connection table as working cells
+    used = set()
+    if options.used_spares:
+        used = read_used_spares(options.used_spares, options.spare)
+        faults += [f"{name} is a used spare in {options.used_spares}, but the netlist does not hold it"
+                   for name in sorted(used - netlist.instances.keys())]
+        used_flops = sorted(name for name in used & netlist.instances.keys()
+                            if FLOP.match(base_name(netlist.instances[name][0])))
+        print(f"scan_chains: {len(used)} used spare cells in {options.used_spares}, "
+              f"{len(used_flops)} of them flops held to the rules of a register", flush=True)
+
     # Sort the scan flops by their scan enable and clock, and set the idle spare flops aside
     scan_flops = {}
     spares = []
@@ -323,12 +358,18 @@ def main():
     for name, (cell, pins) in sorted(netlist.instances.items()):
         if not FLOP.match(base_name(cell)):
             continue
-        if netlist.idle_spare(name, options.spare):
+        if name not in used and netlist.idle_spare(name, options.spare):
             spares.append(name)
             continue
+        if options.used_spares and name not in used and fnmatch.fnmatchcase(name, options.spare):
+            faults.append(f"{name} matches {options.spare} and drives or takes a signal, "
+                          f"but {options.used_spares} does not name it")
         kind, source, parity, _ = netlist.backward(netlist.pin_net(name, "SCE"), False)
         if kind != "port" or source != options.scan_enable:
-            faults.append(f"{name} is off the chains, with SCE from {kind} {source}, and is not a tied and unloaded spare")
+            if name in used:
+                faults.append(f"{name} is a used spare, so a register, but is off the chains, with SCE from {kind} {source}")
+            else:
+                faults.append(f"{name} is off the chains, with SCE from {kind} {source}, and is not a tied and unloaded spare")
             continue
         if parity:
             faults.append(f"{name} takes {options.scan_enable} inverted on SCE")
