@@ -645,10 +645,16 @@ build/metal_eco/change.png: $(METAL_DEF) eco/metal/picture.tcl
 	PICTURE_DEF=$< PICTURE_NETS=build/metal_eco/stage/changed_nets.txt PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) eco/metal/picture.tcl
 
+# Count the spares in use by kind and cluster
+build/metal_eco/spares.txt: $(METAL_TABLE) $(METAL_DEF) eco/metal/spare_table.py
+	python3 eco/metal/spare_table.py $(METAL_TABLE) $(METAL_DEF) --out $@
+
 metal-eco: $(METAL_DEF) $(METAL_NETLIST) build/metal_eco/timing/rounds.txt build/metal_eco/start/$(DESIGN).odb \
-	build/metal_eco/$(DESIGN).gds build/metal_eco/views/$(DESIGN).lef build/metal_eco/change.png $(METAL_SYNTH)
+	build/metal_eco/$(DESIGN).gds build/metal_eco/views/$(DESIGN).lef build/metal_eco/change.png build/metal_eco/spares.txt \
+	$(METAL_SYNTH)
 	@grep "^eco round" build/metal_eco/timing/rounds.txt
 	@tail -1 build/metal_eco/rerouted.txt
+	@tail -1 build/metal_eco/spares.txt
 
 # See the proof fail on the 83.2 MHz netlist of version 1, which lacks the change
 equivalence-metal-broken: $(METAL_SOURCE)/stamp build/eco/$(DESIGN).v $(METAL_SYNTH)

@@ -948,18 +948,21 @@ The change
 
 Metal stage
   ``make metal-eco`` moves the table's pins onto their nets in the DEF and takes the wires off
-  every changed net (53 nets, 22 of them new). In a separate session of the router, read from
-  that DEF, every other net is made special wiring with its shapes unchanged, so that the
-  router keeps its metal, and only the changed nets are routed. A net with wire over a pin of a
-  changed net stays ordinary, so that the router may move it aside to reach the pin. The
-  routes of the changed nets, and of each such net that the router did move, are then spliced
-  into the DEF, which otherwise stays as it was. Antennas are cured by metal bridges alone, and
-  the stage fails on a routing violation of a routed net, an antenna left or a cell added, so a
-  diode is never placed. No cell is added, removed, resized or moved, and decap and fill stay.
+  every changed net (54 nets, 23 of them new). In a separate session of the router, read from
+  that DEF, every other net is made special wiring with its shapes unchanged, its metal patches
+  included, so that the router keeps its metal, and only the changed nets are routed. A signal
+  net with wire over a pin of a changed net stays ordinary, so that the router may move it
+  aside to reach the pin; clock nets are held wherever they lie. The routes of the changed
+  nets, and of each net that the router did move aside, are then spliced into the DEF, which
+  otherwise stays as it was, and the router's rule check must find no violation in the result.
+  Antennas are cured by metal bridges alone, and the stage fails on a routing violation of a
+  routed net, an antenna left or a cell added, so a diode is never placed. No cell is added,
+  removed, resized or moved, and decap and fill stay.
 
   The stage then writes the database, the netlist, the GDS and the views, times both modes at
-  ss and ff on extracted parasitics at 12.02 ns with no repair (it fails if any slack is
-  negative), and draws the changed nets.
+  ss and ff on extracted parasitics at 12.02 ns with no repair, and fails if any slack is
+  negative or any pin over its slew, load or fanout limit. It reports the worst paths through
+  each changed net and draws the changed nets.
 
 Checks
   Beside sign-off, which holds the new level to its ``[frozen]`` table and to cell counts of

@@ -36,7 +36,7 @@ set area [lmap value $area sign {-1 -1 1 1} { ord::dbu_to_microns [expr {$value 
 
 # Draw that area with the changed nets highlighted over the cells, without the other wiring
 # Selection needs the GUI, so the picture is taken inside it.
-set image_options [list -area $area -resolution 0.25 \
+set image_options [list -area $area -resolution 0.5 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} -display_option {Nets/Signal false} \
     -display_option {Nets/Clock false} \
     -display_option {Instances/Physical/* false} -display_option {{Misc/Scale bar} true}]
