@@ -554,7 +554,7 @@ METAL_DEF := build/metal_eco/$(DESIGN).def
 	equivalence-metal-broken
 
 define check_start_digest
-	@expected=$$(awk '$$2 == "$(METAL_START_DEF)" {print $$1}' $(LAYOUT_DIGEST)); \
+	expected=$$(awk '$$2 == "$(METAL_START_DEF)" {print $$1}' $(LAYOUT_DIGEST)); \
 	actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
 	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
 		echo "metal-eco: FAIL $(1) is not the routed 83.2 MHz layout of release 1.1 (sha256 $$actual, $(LAYOUT_DIGEST) gives '$$expected')"; exit 1; \
@@ -585,7 +585,7 @@ build/metal_eco/stage/stamp: $(METAL_START_DEF) $(LAYOUT_DIGEST) $(METAL_TABLE) 
 	$(call stamp)
 
 $(METAL_DEF): build/metal_eco/stage/stamp
-	$(call check_start_digest,$(METAL_START_DEF))
+	@$(call check_start_digest,$(METAL_START_DEF))
 	python3 eco/metal/apply_connections.py $(METAL_START_DEF) $(METAL_TABLE) build/metal_eco/stage/connected.def \
 		--lef $(CELL_LEF) --changed build/metal_eco/stage/changed_nets.txt --patches build/metal_eco/stage/patches.txt
 	$(call run_stage,route,METAL_STAGE_DIR=build/metal_eco/stage $(PINNED) $(PNR) eco/metal/route_changes.tcl)
