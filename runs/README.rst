@@ -192,3 +192,15 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 21,467 synthesized, 28,758 placed; ECO touched 0
      - die 1,529.96 x 3,835.20 um, 46.0%
+   * - `18 <18-metal-revision.rst>`_
+     - ebc8ae0
+     - release 1.2 build: the metal revision from 23 spares, make record on the three levels;
+       SIGNOFF PASS on the metal revision before its record row, on the base in the record
+     - +1.846 (metal ECO)
+     - 0.00
+     - +0.266 (ss), +0.052 (ff)
+     - 0
+     - 0
+     - 21,443 synthesized (version 2), 28,758 placed; 0 cells added, removed, resized or moved,
+       58 nets rerouted
+     - die 1,529.96 x 3,835.20 um, 46.0%

@@ -32,3 +32,20 @@ keighley_trc_eco,setup_slack_ns,1.8461
 keighley_trc_eco,synth_cells,21467
 keighley_trc_eco,timed_endpoints,23725
 keighley_trc_eco,wire_length_um,2.82225e+06
+keighley_trc_metal_eco,bench_cycles,260559
+keighley_trc_metal_eco,bench_halt_latency_cycles,3
+keighley_trc_metal_eco,bench_records_per_cycle,1
+keighley_trc_metal_eco,cell_area_um2,313542
+keighley_trc_metal_eco,core_area_um2,5.75723e+06
+keighley_trc_metal_eco,die_area_um2,5.8677e+06
+keighley_trc_metal_eco,excepted_endpoints,4940
+keighley_trc_metal_eco,exceptions,8
+keighley_trc_metal_eco,hold_slack_ns,0.052178
+keighley_trc_metal_eco,max_delays_ns,86.06
+keighley_trc_metal_eco,metal_nets_rerouted,58
+keighley_trc_metal_eco,period_ns,12.02
+keighley_trc_metal_eco,power_mw,62.4925
+keighley_trc_metal_eco,setup_slack_ns,1.84636
+keighley_trc_metal_eco,synth_cells,21443
+keighley_trc_metal_eco,timed_endpoints,23737
+keighley_trc_metal_eco,wire_length_um,2.82659e+06

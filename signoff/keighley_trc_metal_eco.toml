@@ -105,3 +105,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Every net that the table changes is routed again, so the count of rerouted nets, kept in runs/signoff.csv,
+# is at least the 54 changed nets of eco/metal/connections.tsv
+[[goal]]
+figure = "metal_nets_rerouted"
+value = "nets_rerouted"
+min = 54
