@@ -231,3 +231,9 @@ The gate-level runs (``--only gatesim``) at 2026-12-25 passed every run on the s
 the routed netlist from all four starts with the project's SRAM model. ``make xcheck`` passed
 its three cases, and the scan shift simulation, run with the commands of ``make scan-shift``
 on the routed netlist of that day, passed all 16 chains.
+
+``make test`` on a clean clone of commit ebc8ae0 at 2026-12-26 11:35 UTC also ran version 2
+(``make test-metal``): lock, design, bench and coverage passed, with 100% of the lines (472 of
+472) and 99.5% of the branches (188 of 189), the same branch left as in version 1. Its mutant
+draws caught 30 of 30 and 20 of 20 (default), 30 of 30 and 20 of 20 (draw 2), and 30 of 30 and
+19 of 20 (draw 3), where the survivor is the halt-flag reset above.

@@ -204,3 +204,15 @@ otherwise. Before the clock tree, clocks are ideal.
      - 21,443 synthesized (version 2), 28,758 placed; 0 cells added, removed, resized or moved,
        58 nets rerouted
      - die 1,529.96 x 3,835.20 um, 46.0%
+   * - `19 <19-release-clean.rst>`_
+     - fcb6bfd
+     - release 1.2: make release from a clean checkout; SIGNOFF PASS on the three levels under
+       the release bars
+     - +2.014 (base), +1.846 (ECO, metal ECO)
+     - 0.00
+     - +0.264 (ss), +0.052 (ff), base and ECO; +0.266, +0.052 metal ECO
+     - 0
+     - 0
+     - 21,467 and 21,443 (version 2) synthesized, 28,758 placed; metal ECO 0 cells changed, 58
+       nets rerouted
+     - die 1,529.96 x 3,835.20 um, 46.0%
