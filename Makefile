@@ -119,7 +119,7 @@ build/cts/$(DESIGN).def: build/cts/stamp
 # Route globally, repair timing and antennas on the global routes
 grt: build/grt/$(DESIGN).def
 
-build/grt/stamp: build/cts/$(DESIGN).def flow/global_route.tcl flow/decap.tcl $(FLOW_COMMON) FORCE
+build/grt/stamp: build/cts/$(DESIGN).def flow/global_route.tcl flow/decap.tcl eco/metal/description.tsv $(FLOW_COMMON) FORCE
 	$(call stamp)
 
 build/grt/$(DESIGN).def: build/grt/stamp
@@ -343,7 +343,8 @@ ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-broken clock-report scan-shift scan-check-broken \
 	decap-report xcheck eco-check eco-check-broken eco-trial eco-trial-dense equivalence-routed
-METAL_CHECKS := equivalence-metal equivalence-metal-broken metal-digest-broken layout-digest-check metal-eco-check \
+METAL_CHECKS := equivalence-metal equivalence-metal-broken metal-digest-broken layout-digest-check layout-digest-broken \
+	netlist-digest-check netlist-digest-broken metal-table-broken metal-eco-check \
 	metal-eco-check-broken
 
 signoff: gds views eco metal-eco $(OWN_CHECKS) $(METAL_CHECKS)
@@ -354,6 +355,7 @@ signoff: gds views eco metal-eco $(OWN_CHECKS) $(METAL_CHECKS)
 	signoff run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(METAL_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a revision failed sign-off"; exit 1; fi
+	$(MAKE) power-breakdown power-breakdown-broken
 	$(MAKE) handoff
 
 # Sign the three revisions off and write their main figures to runs/signoff.csv, to be committed
@@ -361,6 +363,27 @@ record: gds views eco metal-eco
 	signoff run $(SIGNOFF_CONFIG) --record
 	signoff run $(ECO_SIGNOFF_CONFIG) --record
 	signoff run $(METAL_SIGNOFF_CONFIG) --record
+	$(MAKE) power-breakdown power-breakdown-broken
+
+# Break the base's power at the workload down by class from sign-off's instance table, and see the sum
+# check fail on a table without one unit's instances
+POWER_RUN := build/signoff/$(DESIGN)
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py $(1) --def $(POWER_RUN)/layout/final.def \
+	--spef $(POWER_RUN)/parasitics/tt_025C_1v80.spef --liberty $(TYPICAL_LIB) --report $(POWER_RUN)/report.json --out $(2)
+TYPICAL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+.PHONY: power-breakdown power-breakdown-broken
+power-breakdown: scripts/power_breakdown.py
+	@mkdir -p build/power
+	$(call POWER_BREAKDOWN,$(POWER_RUN)/power/instances.tsv,build/power/breakdown.txt)
+
+power-breakdown-broken: scripts/power_breakdown.py
+	@mkdir -p build/power
+	@awk '$$1 !~ /^u_buffer\./' $(POWER_RUN)/power/instances.tsv > build/power/instances_short.tsv
+	@if $(call POWER_BREAKDOWN,build/power/instances_short.tsv,build/power/breakdown_short.txt) > build/power/broken.log 2>&1; then \
+		echo "power-breakdown-broken: a table without the u_buffer instances passed"; exit 1; fi
+	@grep "FAIL the classes sum" build/power/broken.log || { cat build/power/broken.log; exit 1; }
+	@echo "power-breakdown-broken: the table without the u_buffer instances fails, as it must"
 
 # Sign the three revisions off with the release bars, under which nothing may be pending
 release:
@@ -543,32 +566,107 @@ build/metal_eco/equivalence/report.json: build/metal_eco/equivalence/stamp
 	$(call run_stage,equivalence,(cd $$(realpath build/metal_eco/equivalence) && $(PROVE) job.yaml))
 
 # Change the routed 83.2 MHz layout to version 2 in metal alone, on the spare cells named by the table
-# The stage starts only from the layout of release 1.1, whose digest runs/ keeps (make layout-digest wrote
-# it from the release build), so that the change is drawn over the base layers that release fixed.
+# The stage starts only from the 83.2 MHz layout of this stepping, whose digest runs/ keeps (make
+# layout-digest writes it from the recorded build), so that the change is drawn over the base layers that
+# the stepping fixed. Release 1.1's digests stay in runs/release-1.1-layouts.sha256 as its record.
 METAL_START_DEF := build/eco/$(DESIGN).def
-METAL_TABLE := eco/metal/connections.tsv
-LAYOUT_DIGEST := runs/release-1.1-layouts.sha256
+METAL_DESCRIPTION := eco/metal/description.tsv
+METAL_TABLE := build/metal_eco/connections.tsv
+LAYOUT_DIGEST := runs/release-1.3-layouts.sha256
 METAL_DEF := build/metal_eco/$(DESIGN).def
 
-.PHONY: metal-eco layout-digest layout-digest-check metal-digest-broken metal-eco-check metal-eco-check-broken \
-	equivalence-metal-broken
+.PHONY: metal-eco layout-digest layout-digest-check layout-digest-broken metal-digest-broken metal-eco-check \
+	metal-eco-check-broken equivalence-metal-broken netlist-digest netlist-digest-check netlist-digest-broken
 
-define check_start_digest
-	expected=$$(awk '$$2 == "$(METAL_START_DEF)" {print $$1}' $(LAYOUT_DIGEST)); \
-	actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
+# Compare a file with its line in a digest file: $(call check_digest,DIGESTS,FILE,NAME)
+# NAME is the path that the digest file gives, which a broken copy stands in for.
+define check_digest
+	expected=$$(awk '!/^#/ && $$2 == "$(3)" {print $$1}' $(1)); \
+	actual=$$(sha256sum < $(2) | cut -d' ' -f1); \
 	if [ -z "$$expected" ] || [ "$$expected" != "$$actual" ]; then \
-		echo "metal-eco: FAIL $(1) is not the routed 83.2 MHz layout of release 1.1 (sha256 $$actual, $(LAYOUT_DIGEST) gives '$$expected')"; exit 1; \
+		echo "digest: FAIL $(2) is not $(3) of $(1) (sha256 $$actual, the file gives '$$expected')"; exit 1; \
 	fi; \
-	echo "metal-eco: $(1) matches release 1.1 (sha256 $$actual)"
+	echo "digest: $(2) matches $(3) of $(1) (sha256 $$actual)"
 endef
+check_start_digest = $(call check_digest,$(LAYOUT_DIGEST),$(1),$(METAL_START_DEF))
 
-# Write the digests of the two routed layouts, once, from the release build
+# Write the table of the change for this stepping from its description by function
+MAKE_TABLE = python3 eco/metal/make_table.py --synth build/synth/$(DESIGN).v --def $(METAL_START_DEF) \
+	--lef $(CELL_LEF) --lef $(SRAM_LEF)
+
+.PHONY: metal-table metal-table-broken
+metal-table: $(METAL_TABLE)
+
+$(METAL_TABLE): $(METAL_DESCRIPTION) build/synth/$(DESIGN).v $(METAL_START_DEF) $(SRAM_LEF) \
+	eco/metal/make_table.py eco/metal/apply_connections.py scripts/scan_chains.py
+	@mkdir -p $(@D)
+	@$(call check_start_digest,$(METAL_START_DEF))
+	$(MAKE_TABLE) $(METAL_DESCRIPTION) --out $@
+
+# See the table fail on a pin named with another net, and on a spare flop whose nearest cluster is on clk_core
+metal-table-broken: $(METAL_DESCRIPTION) build/synth/$(DESIGN).v $(METAL_START_DEF) $(SRAM_LEF) eco/metal/make_table.py
+	@mkdir -p build/metal_eco/check
+	sed 's/^nor2:wrap_old\(.*\)_4168_@/nor2:wrap_old\1_4175_@/' $< > build/metal_eco/check/other_net.tsv
+	sed 's/^flop:wrapped_copy@[^ ]*/flop:wrapped_copy@u_buffer.status_wrapped$$_DFF_P_/' $< \
+		> build/metal_eco/check/core_flop.tsv
+	@for name in other_net core_flop; do \
+		if $(MAKE_TABLE) build/metal_eco/check/$$name.tsv --out build/metal_eco/check/$$name.out \
+			> build/metal_eco/check/$$name.log 2>&1; then \
+			echo "metal-table-broken: FAIL, a table was written from build/metal_eco/check/$$name.tsv"; exit 1; \
+		fi; \
+		grep "make_table: FAIL" build/metal_eco/check/$$name.log; \
+	done
+	@grep -q "Q is on synthesized net _4168_, not on _4175_" build/metal_eco/check/other_net.log || \
+		{ echo "metal-table-broken: FAIL, other_net.tsv failed for another reason"; exit 1; }
+	@grep -q "not from a clk_cfg leaf" build/metal_eco/check/core_flop.log || \
+		{ echo "metal-table-broken: FAIL, core_flop.tsv failed for another reason"; exit 1; }
+	@echo "metal-table-broken: the table failed on both broken descriptions, as it must"
+
+# Write the digests of the two routed layouts from the recorded build
 layout-digest:
-	sha256sum build/route/$(DESIGN).def $(METAL_START_DEF) > $(LAYOUT_DIGEST)
+	{ echo "# Generated by make layout-digest from the build of commit $$(git rev-parse --short HEAD)"; \
+		sha256sum build/route/$(DESIGN).def $(METAL_START_DEF); } > $(LAYOUT_DIGEST)
 
-# Hold both layouts of this build to the digests of release 1.1
+# Hold both layouts of this build to the digests of the stepping
 layout-digest-check:
-	sha256sum --check --strict $(LAYOUT_DIGEST)
+	@$(call check_digest,$(LAYOUT_DIGEST),build/route/$(DESIGN).def,build/route/$(DESIGN).def)
+	@$(call check_digest,$(LAYOUT_DIGEST),$(METAL_START_DEF),$(METAL_START_DEF))
+
+# See the layout check fail on the base layout with one cell moved by one site
+layout-digest-broken: build/route/$(DESIGN).def scripts/eco_break.py
+	@mkdir -p build/check
+	python3 scripts/eco_break.py $< build/check/moved_base_cell.def --fault cell
+	@if ( $(call check_digest,$(LAYOUT_DIGEST),build/check/moved_base_cell.def,build/route/$(DESIGN).def) ) \
+		> build/check/moved_base_cell.log 2>&1; then \
+		cat build/check/moved_base_cell.log; echo "layout-digest-broken: the check passed a layout with a moved cell"; exit 1; \
+	fi
+	@cat build/check/moved_base_cell.log
+	@echo "layout-digest-broken: the check failed on the layout with a moved cell, as it must"
+
+# The synthesized netlist of release 1.1, which later steppings keep byte for byte
+NETLIST_DIGEST := runs/release-1.1-netlist.sha256
+NETLIST_DIGEST_FROM ?=
+
+# Write the netlist digest from a checkout of release 1.1 (NETLIST_DIGEST_FROM) whose synthesis has run
+netlist-digest:
+	@test -n "$(NETLIST_DIGEST_FROM)" || { echo "netlist-digest: give NETLIST_DIGEST_FROM, a checkout of release 1.1"; exit 1; }
+	{ echo "# Generated by make netlist-digest from the synthesis of commit $$(git -C $(NETLIST_DIGEST_FROM) rev-parse --short HEAD)"; \
+		cd $(NETLIST_DIGEST_FROM) && sha256sum build/synth/$(DESIGN).v; } > $(NETLIST_DIGEST)
+
+netlist-digest-check: build/synth/$(DESIGN).v
+	@$(call check_digest,$(NETLIST_DIGEST),$<,build/synth/$(DESIGN).v)
+
+# See the netlist check fail on a copy with one NAND gate a size larger
+netlist-digest-broken: build/synth/$(DESIGN).v
+	@mkdir -p build/check
+	sed '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nand2_2 /' $< > build/check/changed_synth.v
+	@! cmp -s $< build/check/changed_synth.v || { echo "netlist-digest-broken: the copy has no nand2_1 to change"; exit 1; }
+	@if ( $(call check_digest,$(NETLIST_DIGEST),build/check/changed_synth.v,build/synth/$(DESIGN).v) ) \
+		> build/check/changed_synth.log 2>&1; then \
+		cat build/check/changed_synth.log; echo "netlist-digest-broken: the check passed a changed netlist"; exit 1; \
+	fi
+	@cat build/check/changed_synth.log
+	@echo "netlist-digest-broken: the check failed on the changed netlist, as it must"
 
 # See the start check fail on the layout with one cell moved by one site
 metal-digest-broken: $(METAL_START_DEF) scripts/eco_break.py

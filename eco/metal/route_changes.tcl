@@ -13,6 +13,9 @@ if {[info exists ::env(METAL_OPTIONS)]} {
     source $::env(METAL_OPTIONS)
 }
 
+# Most tracks of global overflow left to the detailed router
+set metal_route_overflow 10
+
 # Read the routed layout with the new connections, whose changed nets have no wires
 read_lef $tech_lef
 read_lef $cell_lef
@@ -150,11 +153,14 @@ stage_banner "metal route: $held nets held as $shapes special shapes, [llength $
 # Route the changed nets around them, with antennas cured by metal bridges alone
 set_routing_layers -signal $signal_layers
 file delete $report_dir/congestion.rpt
-route_globally -congestion_report_file $report_dir/congestion.rpt
+# A few tracks of overflow around a busy cluster are left to the detailed router, whose rule check below
+# fails the stage on any violation that remains
+route_globally -allow_congestion -congestion_report_file $report_dir/congestion.rpt
 set overflow [congestion_overflow $report_dir/congestion.rpt]
-if {$overflow > 0} {
-    error "metal route: global route overflows by $overflow tracks, see $report_dir/congestion.rpt"
+if {$overflow > $metal_route_overflow} {
+    error "metal route: global route overflows by $overflow tracks, over $metal_route_overflow, see $report_dir/congestion.rpt"
 }
+stage_banner "metal route: global route overflows by $overflow tracks, at most $metal_route_overflow allowed"
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1 {*}$metal_route_options {*}$detailed_route_options
 
 # Stop on a violation of a routed net, an antenna left or a cell added
