@@ -122,18 +122,23 @@ existing runs:
      - ``resets``
    * - Both resets, then a new wrap
      - ``resets``
+   * - A wrap at each of the third to sixth ``clk_cfg`` edges of a configuration reset of the
+       minimum length: ``WRAP`` 0 and ``irq`` 0 during and after the reset, and the next
+       arming sets ``WRAP`` again
+     - ``resets``
 
 Every check of ``IRQ_STATUS`` takes ``WRAP`` from the model, and the new checks compare the
 model, the block and the outcome that the specification gives. The bench was also run on
 stand-in versions of the register bank with six faults (the copy of ``WRAPPED`` given a
 reset, ``WRAP`` set on the level of ``WRAPPED``, ``STOP_WHEN_FULL`` ignored, the clear winning
 over the set, ``IRQ_ENABLE[4]`` unconnected, ``WRAP`` one edge late), and the runs meant for
-each fault failed on it.
+each fault failed on it. The wrap during a configuration reset was run on three more stand-ins:
+with the reset term of ``WRAP`` removed, the ``resets`` run failed; with the copy of
+``WRAPPED`` frozen during the reset, and with the set winning over the reset, only the new
+check failed.
 
 Weaknesses of the version-2 bench:
 
-* The case of a wrap while the configuration domain is in reset is specified but not
-  checked.
 * The model sets ``WRAP`` a few cycles before the block does, so the bench lets the model
   follow clears only where no wrap is near, and orders the clear itself in the sweep.
 * The exact-edge check rests on identical captures wrapping at the same edge, which the bench

@@ -421,7 +421,130 @@
      endtask
  
      // Wait for the first clk_cfg cycle
-@@ -2189,7 +2464,7 @@
+@@ -2175,6 +2450,122 @@
+       for (int g = 0; g < GROUPS; g++) expect_reg(boundary_reg(g), 0, what);
+     endtask
+ 
++    // Wait for a clk_cfg edge after which a capture that starts with the next bundle meets no
++    // 4,096-cycle boundary, which forces a timestamp, in its first span cycles. Captures of the
++    // same bundles from such starts write each word after the same bundle.
++    task cfg_align_clear_of_timestamp(int span);
++      cfg_align();
++      while ((core_time + 1) % 4096 + span >= 4096) cfg_align();
++    endtask
++
++    // A wrap while the configuration domain is in reset sets nothing, during the reset or after
++    // it. A reference capture finds the edge that sets WRAP. Each later capture plays the same
++    // bundles from the same clk_cfg phase and asserts rst_cfg_n for its minimum length, so that
++    // the edge is the third to the sixth that samples the pin low: the first at which the domain
++    // is in reset, the last, and the two between. The model checks that the bundle that completes
++    // word 1,023 is the reference capture's and is traced before the cleared ENABLE ends the
++    // capture, so the wrap falls on that edge.
++    task test_wrap_in_config_reset();
++      logic [159:0] bundles[$];
++      longint unsigned first;
++      longint unsigned set_offset;
++      longint unsigned word_offset;
++      longint unsigned window_start;
++      longint unsigned assert_edge;
++      int rises;
++      string name;
++
++      note("wrap during a configuration reset");
++      wrap_script(1000, bundles);
++
++      // Find the edge that sets WRAP
++      setup_markers();
++      write_reg(REG_IRQ_ENABLE, 32'(IRQ_WRAP));
++      clear_irq();
++      rises = irq_rises;
++      arm(0);
++      cfg_align_clear_of_timestamp(1024);
++      play(bundles, first);
++      wait_script();
++      wait_state(STATE_DONE);
++      core_wait(8);
++      if (!model.wrapped || irq_rises != rises + 1) begin
++        fail($sformatf("reference capture for a wrap in a configuration reset: model WRAPPED %0d, irq rose %0d times",
++                       model.wrapped, irq_rises - rises));
++        disable_capture();
++        clear_irq();
++        write_reg(REG_IRQ_ENABLE, 0);
++        return;
++      end
++      set_offset = irq_rise_time - first;
++      word_offset = model.mirror_time[BUFFER_WORDS - 1] - first;
++      note($sformatf("reference capture: word 1,023 completed by the bundle %0d cycles after the start bundle, WRAP set %0d cycles after it",
++                     word_offset, set_offset));
++      disable_capture();
++      clear_irq();
++
++      for (int edge_count = 3; edge_count <= 6; edge_count++) begin
++        name = $sformatf("wrap seen at edge %0d of a configuration reset", edge_count);
++        setup_markers();
++        write_reg(REG_IRQ_ENABLE, 32'(IRQ_WRAP));
++        clear_irq();
++        rises = irq_rises;
++        arm(0);
++        cfg_align_clear_of_timestamp(1024);
++        play(bundles, first);
++
++        // Assert the pin a quarter into the clk_cfg cycle that ends edge_count cycles before the
++        // edge that sets WRAP, so that edge is the edge_count-th to sample it low
++        while (cfg_edge_time + 2 * edge_count < first + set_offset) cfg_align();
++        if (cfg_edge_time + 2 * edge_count != first + set_offset)
++          fail($sformatf("%s: missed the clk_cfg cycle for the reset", name));
++        window_start = core_time;
++        hold_feed(window_start);
++        assert_edge = core_edges;
++        axi_abort = 1;
++        rst_cfg_n = 0;
++        for (int e = 1; e <= 4; e++) begin
++          cfg_align();
++          if (irq !== 1'b0) fail($sformatf("%s: irq is %b after %0d clk_cfg edges of the reset", name, irq, e));
++        end
++        rst_cfg_n = 1;
++        wait_first_cfg_cycle(0, 1, assert_edge);
++        axi_abort = 0;
++        expect_reg(REG_IRQ_STATUS, 0, {name, ": WRAP in the first clk_cfg cycle after the reset"}, 32'(IRQ_WRAP));
++        wait_script();
++        wait_state(STATE_DISABLED);
++        release_feed(window_start, window_start + 14);
++        model.config_reset();
++
++        // The wrap must be the reference capture's
++        if (!model.wrapped)
++          fail($sformatf("%s: the capture did not wrap in the model", name));
++        else if (model.mirror_time[BUFFER_WORDS - 1] != first + word_offset || model.last_time <= first + word_offset)
++          fail($sformatf("%s: word 1,023 completed by the bundle %0d cycles after the start bundle and the last traced %0d after it, reference %0d",
++                         name, longint'(model.mirror_time[BUFFER_WORDS - 1]) - longint'(first),
++                         longint'(model.last_time) - longint'(first), word_offset));
++        expect_wrapped(1, name);
++        expect_wrap(0, name);
++        write_reg(REG_IRQ_ENABLE, 32'(IRQ_WRAP));
++        cfg_wait(2);
++        if (irq !== 1'b0 || irq_rises != rises)
++          fail($sformatf("%s: irq is %b with WRAP enabled after the reset, and rose %0d times", name, irq, irq_rises - rises));
++        note($sformatf("%s: WRAPPED 1, WRAP 0, irq 0", name));
++      end
++
++      // WRAP stays 0 until a wrap after the next arming
++      setup_markers();
++      wrap_ring("first wrap after a wrap in a configuration reset");
++      expect_wrap(1, "first wrap after a wrap in a configuration reset");
++      if (irq !== 1'b1 || irq_rises != rises + 1)
++        fail($sformatf("irq is %b and rose %0d times after the first wrap that followed a wrap in a configuration reset",
++                       irq, irq_rises - rises));
++      disable_capture();
++      clear_irq();
++      write_reg(REG_IRQ_ENABLE, 0);
++      clear_settings();
++    endtask
++
+     task test_resets();
+       logic [31:0] data;
+       logic [31:0] status;
+@@ -2189,7 +2580,7 @@
        note("core reset during capture");
        setup_markers(32'h8);
        set_marker(3, 4'hD);
@@ -430,7 +553,7 @@
        arm(0);
        play_one(marker_bundle(4'hA));
        play_one(marker_bundle(4'hD));
-@@ -2197,6 +2472,7 @@
+@@ -2197,6 +2588,7 @@
        full_rate(75, 2, 8);
        core_wait(1300);
        if (core_halt !== 1'b1) fail("core_halt low before the core reset");
@@ -438,7 +561,7 @@
        keep = (model.write_ptr + 512) % BUFFER_WORDS;
        keep_data = model.mirror[keep];
        if (!model.mirror_known[keep]) fail("no stored word to keep across the reset");
-@@ -2224,6 +2500,7 @@
+@@ -2224,6 +2616,7 @@
        read_reg(buffer_reg(keep, 2), data);
        if (data !== keep_data[95:64]) fail($sformatf("word %0d after the core reset reads %08h, kept %08h", keep, data, keep_data[95:64]));
        expect_core_cleared("after the core reset");
@@ -446,7 +569,7 @@
        play_one(marker_bundle(4'hA));
        play_one(marker_bundle(4'hD));
        cfg_wait(8);
-@@ -2234,6 +2511,15 @@
+@@ -2234,6 +2627,15 @@
        write_reg(REG_COND_HALT, 0);
        smoke_capture("after a core reset during capture");
  
@@ -462,7 +585,7 @@
        // Reset the core during a read
        note("core reset during a buffer read");
        // End the reset only after the read, so that the bus is free in the first cycle
-@@ -2288,11 +2574,43 @@
+@@ -2288,11 +2690,46 @@
        random_stream = 0;
        wait_state(STATE_DISABLED);
        release_feed(window_start, window_start + 14);
@@ -504,10 +627,13 @@
 +      write_reg(REG_IRQ_ENABLE, 0);
 +      smoke_capture("after a configuration reset that followed a wrap");
 +
++      // Wrap while the configuration domain is in reset
++      test_wrap_in_config_reset();
++
        // Reset the core alone for its minimum length while halted, at both clk_cfg phases. core_halt
        // must be 0 from the third edge that samples the pin low, and stay 0 after the reset.
        note("minimum core reset while halted");
-@@ -2322,6 +2640,29 @@
+@@ -2322,6 +2759,29 @@
        end
        clear_irq();
  
@@ -537,7 +663,7 @@
        // Check that each output keeps its value up to the third edge that samples its reset low
        note("edges at which the resets act");
        set_conditions(0, 0, 32'h0100_0000, 0);
-@@ -2350,7 +2691,7 @@
+@@ -2350,7 +2810,7 @@
        rst_core_n = 1;
        rst_cfg_n = 1;
        wait_out_of_reset();
@@ -546,7 +672,7 @@
        smoke_capture("after both resets");
      endtask
  
-@@ -2412,7 +2753,7 @@
+@@ -2412,7 +2872,7 @@
            if (axi_issued == axi_finished) first_cycle_reads++;
            read_reg_any(buffer_reg(2, slice), 0, 0);
            wait (sweep_reads_done == 1);
@@ -555,7 +681,7 @@
            if (k % 4 == 3) smoke_capture($sformatf("%s at cycle %0d of a buffer read", kinds[kind], k));
          end
          note($sformatf("%s: %0d of 24 reads after a reset started in its first clk_cfg cycle", kinds[kind],
-@@ -2453,7 +2794,7 @@
+@@ -2453,7 +2913,7 @@
              if (value[0] && xtrig_out_pulses != pulses + 1) fail("TRIG set without its xtrig_out pulse");
              disable_capture();
            end
@@ -564,7 +690,7 @@
            smoke_capture($sformatf("%s at cycle %0d after a trigger", kinds[kind], k));
          end
        end
-@@ -2578,7 +2919,7 @@
+@@ -2578,7 +3038,7 @@
        logic [31:0] value;
  
        // Check read-write fields
@@ -573,7 +699,7 @@
        fields.push_back('{REG_COND_START, 32'hFFFF_FFFF});
        fields.push_back('{REG_COND_STOP, 32'hFFFF_FFFF});
        fields.push_back('{REG_COND_HALT, 32'hFFFF_FFFF});
-@@ -2634,7 +2975,7 @@
+@@ -2634,7 +3094,7 @@
          write_reg(read_only[n], ~value, SLVERR);
          expect_reg(read_only[n], value, "read-only register after a refused write");
        end
@@ -582,7 +708,7 @@
  
        // Refuse partial strobes
        write_reg(REG_IRQ_ENABLE, 32'h6, SLVERR, 4'b0111);
-@@ -2677,7 +3018,7 @@
+@@ -2677,7 +3137,7 @@
        // Vary the handshake order
        axi_jitter = 1;
        for (int n = 0; n < 24; n++) begin
@@ -591,7 +717,7 @@
          write_reg(REG_IRQ_ENABLE, value);
          expect_reg(REG_IRQ_ENABLE, value, "IRQ_ENABLE with random handshake order");
        end
-@@ -2698,6 +3039,31 @@
+@@ -2698,6 +3158,31 @@
        disable_capture();
        clear_settings();
  
@@ -623,7 +749,7 @@
        // Capture after the traffic
        smoke_capture("capture after register traffic");
      endtask
-@@ -2864,6 +3230,10 @@
+@@ -2864,6 +3349,10 @@
        xtrig_out_pulses = 0;
        irq_may_be_high = 0;
        xtrig_out_previous = 0;
@@ -634,7 +760,7 @@
        watchdog_cycles = 400_000;
        axi_abort = 0;
        axi_jitter = 0;
-@@ -2871,6 +3241,7 @@
+@@ -2871,6 +3360,7 @@
        sweep_reads_done = 0;
        axi_handshake_time = 0;
        bvalid_edge_time = 0;
