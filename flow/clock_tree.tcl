@@ -55,19 +55,23 @@ proc drive_cluster {name master cluster parent} {
     $inst setLocation $left $bottom
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $parent
-    [$inst findITerm X] connect $net
+    [$inst findITerm [output_pin $master]] connect $net
     return $inst
 }
 
-# Build one stage: cut the load pins into clusters and drive each from a buffer on the parent net
-proc build_stage {clock stage points limit span parent} {
+# Output pin of a tree cell
+proc output_pin {master} {
+    expr {[string match *inv* $master] ? "Y" : "X"}
+}
+
+# Build one stage: cut the load pins into clusters and drive each from a cell on the parent net
+proc build_stage {clock stage points limit span parent master} {
     set buffers {}
+    if {![llength $points]} {
+        return $buffers
+    }
     foreach cluster [cut_clusters $points $limit $span] {
         set index [llength [dict get $::clock_tree_cells $clock]]
-        set master $::clock_tree_buffer
-        if {$stage eq "leaf" && [llength $cluster] <= $::clock_leaf_small} {
-            set master $::clock_leaf_buffer
-        }
         set inst [drive_cluster ${clock}_${stage}_$index $master $cluster $parent]
         dict lappend ::clock_tree_cells $clock $inst
         lappend buffers $inst
@@ -109,13 +113,14 @@ proc place_at_centroid {inst cluster} {
 # Registers get leaf buffers. Each bank clock gate is copied for every few leaves of its registers and
 # stands in for their twig, and each SRAM clock gate stands in for a twig, so every register is five
 # stages deep and each SRAM clock pin four and its gate.
-proc build_clock_tree {clock sram_gates} {
+proc build_clock_tree {clock sram_gates band} {
     set block [ord::get_db_block]
     set root_net [[$block findBTerm $clock] getNet]
     dict set ::clock_tree_cells $clock {}
 
     # Sort the loads of the root net
     set registers {}
+    set band_registers {}
     set bank_gates {}
     set sram_points {}
     foreach iterm [$root_net getITerms] {
@@ -127,17 +132,34 @@ proc build_clock_tree {clock sram_gates} {
             } else {
                 lappend bank_gates $inst
             }
+        } elseif {[$inst getName] in $band} {
+            lappend band_registers [pin_point $iterm]
         } else {
             lappend registers [pin_point $iterm]
         }
     }
 
-    # Leaf buffers under the root net, and under each bank clock gate, which is copied for every few of
-    # its leaves and stands in for their twig
+    # Put small leaves under the root net
     set twig_points {}
-    foreach buffer [build_stage $clock leaf $registers $::clock_leaf_limit $::clock_leaf_span $root_net] {
+    foreach buffer [build_stage $clock leaf $registers $::clock_leaf_limit $::clock_leaf_span $root_net $::clock_leaf_buffer] {
         lappend twig_points [pin_point [$buffer findITerm A]]
     }
+
+    # Give the capture band its own leaves, twigs, branches and trunks, fed from the root, so that it can be
+    # clocked early at the same depth
+    set band_points {}
+    foreach buffer [build_stage $clock bandleaf $band_registers $::clock_leaf_limit $::clock_band_span $root_net $::clock_leaf_buffer] {
+        lappend band_points [pin_point [$buffer findITerm A]]
+    }
+    set band_twig_points [lmap buffer [build_stage $clock bandtwig $band_points $::clock_twig_limit $::clock_band_span $root_net \
+        $::clock_tree_buffer] { pin_point [$buffer findITerm A] }]
+    set band_branch_points [lmap buffer [build_stage $clock bandbranch $band_twig_points $::clock_branch_limit \
+        $::clock_branch_span $root_net $::clock_tree_buffer] { pin_point [$buffer findITerm A] }]
+    set band_trunks [build_stage $clock bandtrunk $band_branch_points $::clock_trunk_limit $::clock_trunk_span $root_net \
+        $::clock_tree_buffer]
+
+    # Leaf buffers under each bank clock gate, which is copied for every few of its leaves and stands in for
+    # their twig
     set gates {}
     foreach gate $bank_gates {
         if {[[$gate getMaster] getName] ne $::clock_bank_gate} {
@@ -148,7 +170,8 @@ proc build_clock_tree {clock sram_gates} {
             if {![$iterm isInputSignal]} continue
             pin_point $iterm
         }]
-        set leaves [lmap buffer [build_stage $clock leaf $gated $::clock_leaf_limit $::clock_gated_leaf_span $gated_net] {
+        set leaves [lmap buffer [build_stage $clock leaf $gated $::clock_gated_leaf_limit $::clock_gated_leaf_span $gated_net \
+            $::clock_tree_buffer] {
             pin_point [$buffer findITerm A]
         }]
         set clusters [cut_clusters $leaves $::clock_gate_leaves $::clock_twig_span]
@@ -173,14 +196,15 @@ proc build_clock_tree {clock sram_gates} {
     dict set ::clock_bank_gates $clock $gates
 
     # Twigs, then branches over the twigs and the bank and SRAM clock gates, then trunks
-    foreach buffer [build_stage $clock twig $twig_points $::clock_twig_limit $::clock_twig_span $root_net] {
+    foreach buffer [build_stage $clock twig $twig_points $::clock_twig_limit $::clock_twig_span $root_net $::clock_tree_buffer] {
         lappend branch_points [pin_point [$buffer findITerm A]]
     }
     set trunk_points {}
-    foreach buffer [build_stage $clock branch $branch_points $::clock_branch_limit $::clock_branch_span $root_net] {
+    foreach buffer [build_stage $clock branch $branch_points $::clock_branch_limit $::clock_branch_span $root_net \
+        $::clock_tree_buffer] {
         lappend trunk_points [pin_point [$buffer findITerm A]]
     }
-    set trunks [build_stage $clock trunk $trunk_points $::clock_trunk_limit $::clock_trunk_span $root_net]
+    set trunks [build_stage $clock trunk $trunk_points $::clock_trunk_limit $::clock_trunk_span $root_net $::clock_tree_buffer]
 
     # Put the root at the port, and draw each trunk from its branches toward the root
     # The root net then stays short, and each long way to a distant group of branches is a net of its own.
@@ -188,7 +212,7 @@ proc build_clock_tree {clock sram_gates} {
     set core [$block getCoreArea]
     set root_x [$core xMin]
     set root_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set root_points {}
+    set root_points [lmap buffer $band_trunks { pin_point [$buffer findITerm A] }]
     foreach trunk $trunks {
         lassign [$trunk getLocation] x y
         $trunk setLocation [expr {round($x + ($root_x - $x) * $::clock_trunk_pull)}] \
@@ -204,7 +228,8 @@ proc build_clock_tree {clock sram_gates} {
         dict incr counts [lindex [split [$inst getName] _] end-1]
     }
     stage_banner "cts: $clock tree of [llength [dict get $::clock_tree_cells $clock]] buffers: $counts;\
-        [llength $registers] registers on the root net, [llength $bank_gates] bank gates in\
+        [llength $registers] registers on the root net, [llength $band_registers] in the capture band,\
+        [llength $bank_gates] bank gates in\
         [llength $gates] copies, [llength $sram_points] SRAM gates"
 }
 
@@ -227,63 +252,113 @@ proc stage_cells {clock stage} {
 }
 
 # Size the cells of each stage, from the trunks down, so that the registers below each one arrive
-# closest to the mean late arrival of its clock at the slow corner, on the parasitics loaded now
-# A leaf of more than clock_leaf_small registers keeps a size that holds the clock pin slew, and the
-# roots keep theirs. No size but the largest may leave a register clock pin above clock_sink_slew.
+# closest to clock_arrival_aim at the slow corner on the parasitics loaded now, and the capture band's
+# clock_band_offset before it
+# A cell's error is the larger of its registers' mean distance from the aim and the distance of its
+# earliest and latest register beyond clock_skew_half on either side, so a late corner of a subtree is
+# mended above it. A cell that comes early thus gets a smaller size, which draws less power than a pad
+# buffer would. A larger size is taken only where it comes clock_size_gain closer, and no size but the
+# largest may leave a register clock pin above clock_sink_slew or another tree pin above clock_stage_slew.
 proc balance_tree {clock label} {
-    set target [late_clock_mean $clock]
     foreach stage {trunk branch twig leaf} {
-        foreach inst [stage_cells $clock $stage] {
-            set cell [get_cells [$inst getName]]
-            set pins [clock_sink_pins $inst]
-            if {![llength $pins]} continue
-            if {[string match *dlclkp* [[$inst getMaster] getName]]} {
-                set masters $::clock_gate_sizes
-            } elseif {$stage eq "leaf" && [llength $pins] > $::clock_leaf_small} {
-                set masters $::clock_leaf_sizes
-            } elseif {$stage eq "leaf" && [llength $pins] > $::clock_leaf_tiny} {
-                set masters $::clock_small_leaf_sizes
-            } elseif {$stage eq "leaf"} {
-                set masters $::clock_tiny_leaf_sizes
-            } else {
-                set masters $::clock_buffer_sizes
-            }
-            unset_dont_touch $cell
-            set best [get_property $cell ref_name]
-            set best_error Inf
-            foreach master $masters {
-                replace_cell $cell $master
-                if {$master ne [lindex $masters end] &&
-                    [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]] > $::clock_sink_slew} continue
-                set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
-                set error [expr {abs([tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $target)}]
-                if {$error < $best_error} {
-                    set best $master
-                    set best_error $error
-                }
-            }
-            replace_cell $cell $best
-            set_dont_touch $cell
-        }
-        stage_banner [format "%s: %s %s stage sized toward the mean arrival of %.3f ns, now %.3f ns" \
-            $label $clock $stage $target [late_clock_mean $clock]]
+        size_stage $clock $stage $::clock_arrival_aim $label
     }
+    foreach stage {bandtrunk bandbranch bandtwig bandleaf} {
+        size_stage $clock $stage [expr {$::clock_arrival_aim - $::clock_band_offset}] $label
+    }
+}
+
+proc size_stage {clock stage target label} {
+    foreach inst [stage_cells $clock $stage] {
+        set cell [get_cells [$inst getName]]
+        set pins [clock_sink_pins $inst]
+        if {![llength $pins]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match *dlclkp* $master]} {
+            set masters $::clock_gate_sizes
+        } elseif {[string match *leaf $stage] && ![behind_gate $inst]} {
+            set masters $::clock_register_leaf_sizes
+        } elseif {$stage eq "leaf" && [llength $pins] > $::clock_leaf_small} {
+            set masters $::clock_leaf_sizes
+        } elseif {$stage eq "leaf" && [llength $pins] > $::clock_leaf_tiny} {
+            set masters $::clock_small_leaf_sizes
+        } elseif {$stage eq "leaf"} {
+            set masters $::clock_tiny_leaf_sizes
+        } elseif {[string match band* $stage]} {
+            set masters $::clock_band_sizes
+        } else {
+            set masters $::clock_buffer_sizes
+        }
+        set loads [output_loads $inst]
+        unset_dont_touch $cell
+        set best $master
+        set best_error Inf
+        foreach size $masters {
+            replace_cell $cell $size
+            if {$size ne [lindex $masters end] &&
+                ([tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max_rise }]] > $::clock_sink_slew ||
+                 [tcl::mathfunc::max {*}[lmap pin $loads { get_property $pin slew_max_rise }]] > $::clock_stage_slew)} continue
+            set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+            set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+            set error [expr {max(abs($mean - $target), [tcl::mathfunc::max {*}$arrivals] - $target - $::clock_skew_half,
+                $target - $::clock_skew_half - [tcl::mathfunc::min {*}$arrivals])}]
+            if {$best_error == Inf || $error < $best_error - $::clock_size_gain} {
+                set best $size
+                set best_error $error
+            }
+        }
+        replace_cell $cell $best
+        set_dont_touch $cell
+    }
+    stage_banner [format "%s: %s %s stage sized toward %.3f ns, mean arrival now %.3f ns" \
+        $label $clock $stage $target [late_clock_mean $clock]]
+}
+
+# Input pins on a tree cell's output net
+proc output_loads {inst} {
+    set master [[$inst getMaster] getName]
+    set pins {}
+    set net [[$inst findITerm [expr {[string match *dlclkp* $master] ? "GCLK" : [output_pin $master]}]] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+
+# Late arrivals at the registers of a clock: all, those on the capture band's leaves, or the others
+proc register_arrivals {clock {which all}} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        if {$which ne "all"} {
+            set driver [[[[sta::sta_to_db_inst [$pin instance]] findITerm CLK] getNet] getFirstOutput]
+            set in_band [expr {$driver ne "NULL" && [string match *_bandleaf_* [[$driver getInst] getName]]}]
+            if {$in_band != ($which eq "band")} continue
+        }
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# Tell whether a tree cell hangs on a clock gate
+proc behind_gate {inst} {
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    expr {$driver ne "NULL" && [string match *dlclkp* [[[$driver getInst] getMaster] getName]]}
 }
 
 # Mean of the late arrivals at the registers of a clock, the measure that the balancing compares with
 proc late_clock_mean {clock} {
-    set arrivals {}
-    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-        if {[get_property [$pin instance] is_macro]} continue
-        lappend arrivals [get_property $pin arrival_max_rise]
-    }
+    set arrivals [register_arrivals $clock]
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
 # Register clock pins below a tree cell
 proc clock_sink_pins {inst} {
     set pins {}
-    set pending [list [[$inst findITerm [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]] getNet]]
+    set master [[$inst getMaster] getName]
+    set pending [list [[$inst findITerm [expr {[string match *dlclkp* $master] ? "GCLK" : [output_pin $master]}]] getNet]]
     while {[llength $pending]} {
         set pending [lassign $pending net]
         foreach iterm [$net getITerms] {
@@ -292,7 +367,7 @@ proc clock_sink_pins {inst} {
             if {[[$load getMaster] isBlock]} continue
             set output ""
             foreach other [$load getITerms] {
-                if {[$other isOutputSignal] && [[$other getMTerm] getName] in {X GCLK}} { set output [$other getNet] }
+                if {[$other isOutputSignal] && [[$other getMTerm] getName] in {X Y GCLK}} { set output [$other getNet] }
             }
             if {$output ne "" && $output ne "NULL" && [regexp {^clk_(core|cfg)_|dlclkp} "[$load getName] [[$load getMaster] getName]"]} {
                 lappend pending $output
@@ -302,58 +377,4 @@ proc clock_sink_pins {inst} {
         }
     }
     return $pins
-}
-
-# Delay each cell of a stage whose registers arrive early by a buffer in front of it, sized toward the
-# clock's mean
-# The stage sizes move a cell by little more than a size step, so cells close to the root or with few
-# loads stay early; a pad buffer is kept only where it brings the cell closer to the mean.
-proc pad_early {clock stage label} {
-    set target [late_clock_mean $clock]
-    set padded 0
-    foreach inst [stage_cells $clock $stage] {
-        set pins [clock_sink_pins $inst]
-        if {![llength $pins]} continue
-        set mean [expr {[tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins]}]
-        if {$mean > $target - $::clock_pad_window} continue
-        lassign [$inst getLocation] x y
-        unset_dont_touch [get_cells [$inst getName]]
-        set input [expr {[string match *dlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-        set pad [insert_buffer -buffer_cell [lindex $::clock_pad_sizes 0] -load_pins [get_pins [$inst getName]/$input] \
-            -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
-            -buffer_name ${clock}_pad -net_name ${clock}_pad_net]
-        set best ""
-        set best_error [expr {$target - $mean}]
-        foreach master $::clock_pad_sizes {
-            replace_cell $pad $master
-            set error [expr {abs([tcl::mathop::+ {*}[lmap pin $pins { get_property $pin arrival_max_rise }]] / [llength $pins] - $target)}]
-            if {$error < $best_error} {
-                set best $master
-                set best_error $error
-            }
-        }
-        if {$best eq ""} {
-            remove_pad_buffer [sta::sta_to_db_inst $pad]
-        } else {
-            replace_cell $pad $best
-            set_dont_touch $pad
-            incr padded
-        }
-        set_dont_touch [get_cells [$inst getName]]
-    }
-    stage_banner [format "%s: %s %s stage, %d cells padded, mean arrival now %.3f ns" $label $clock $stage $padded \
-        [late_clock_mean $clock]]
-}
-
-# Take a pad buffer out again, handing its loads back to the net that feeds it
-proc remove_pad_buffer {buffer} {
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm X] getNet]
-    foreach iterm [$output getITerms] {
-        if {[$iterm getInst] eq $buffer} continue
-        $iterm disconnect
-        $iterm connect $input
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
 }

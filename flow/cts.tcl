@@ -84,12 +84,66 @@ foreach gate [lsort -unique [dict values $pin_gates]] {
 }
 stage_banner "cts: [llength [lsort -unique [dict values $pin_gates]]] clock gates beside the SRAM clock pins"
 
+# Find the capture band: the registers that take core_obs through buffers
+set capture_band {}
+set pending [lmap bterm [$block getBTerms] {
+    if {![string match core_obs* [$bterm getName]]} continue
+    $bterm getNet
+}]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *__*df* $master]} {
+            lappend capture_band [$inst getName]
+        } elseif {[regexp {__(clk)?buf_|__(clk)?inv_} $master]} {
+            lappend pending [[$inst findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+        }
+    }
+}
+set capture_band [lsort -unique $capture_band]
+
+# Extend the band to every register that a band register feeds through buffers alone
+# Such a path is too short for an early launch into a register clocked at the mean, so the band ends only
+# where a path has logic.
+proc buffered_registers {inst} {
+    set found {}
+    set pending [list [[$inst findITerm Q] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match *__*df* $master] && [[$iterm getMTerm] getName] eq "D"} {
+                lappend found [$load getName]
+            } elseif {[regexp {__(clk)?buf_|__(clk)?inv_} $master]} {
+                lappend pending [[$load findITerm [expr {[string match *inv* $master] ? "Y" : "X"}]] getNet]
+            }
+        }
+    }
+    return $found
+}
+set pending $capture_band
+while {[llength $pending]} {
+    set pending [lassign $pending name]
+    foreach load [buffered_registers [$block findInst $name]] {
+        if {$load ni $capture_band} {
+            lappend capture_band $load
+            lappend pending $load
+        }
+    }
+}
+stage_banner "cts: [llength $capture_band] registers in the capture band, taking core_obs or fed by them through buffers alone"
+
 # Build both trees
 set clock_tree_cells {}
 set clock_bank_gates {}
 set sram_gates [lsort -unique [dict values $pin_gates]]
 foreach clock {clk_core clk_cfg} {
-    build_clock_tree $clock $sram_gates
+    build_clock_tree $clock $sram_gates $capture_band
 }
 detailed_placement
 check_placement
@@ -101,8 +155,6 @@ free_scan_enable
 estimate_parasitics -placement
 foreach clock {clk_core clk_cfg} {
     balance_tree $clock cts
-    pad_early $clock twig cts
-    pad_early $clock leaf cts
 }
 detailed_placement
 estimate_parasitics -placement
@@ -191,6 +243,7 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_
     -fields {slew cap fanout input_pins} -digits 3 > $report_dir/worst_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/electrical.rpt
 report_corners $report_dir/summary.txt
+report_power -corner slow > $report_dir/power.rpt
 
 # Write the database and the DEF
 write_db $stage_dir/$design_name.odb

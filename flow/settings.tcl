@@ -140,12 +140,14 @@ set pin_buffer_gap 3.0
 set column_strip 30.0
 
 # Clock tree: five stages from the port, each stage's loads cut into clusters of at most a count
-# within a span in um (keighley-trc plan, Clock trees)
+# within a span in um (keighley-trc plan, Release 1.3)
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
-set clock_leaf_limit 20
-set clock_leaf_span 200.0
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_leaf_limit 10
+set clock_leaf_span 120.0
+set clock_band_span 150.0
 # A bank's registers spread over up to 450 um, so its leaves may span more
+set clock_gated_leaf_limit 20
 set clock_gated_leaf_span 260.0
 # A bank gate drives few leaves, whose buffers hold its weak output, and is copied for more
 set clock_gate_leaves 3
@@ -156,10 +158,14 @@ set clock_branch_span 500.0
 set clock_trunk_limit 3
 set clock_trunk_span 1500.0
 set clock_trunk_pull 0.8
-# Sizes that balancing may give each stage. A leaf of more than clock_leaf_small registers keeps a
+# Sizes that balancing may give each stage. A bank's leaf of more than clock_leaf_small registers keeps a
 # size that holds its clock pins under 150 ps of slew at tt, and only a leaf of at most clock_leaf_tiny
 # registers may take the smallest.
-set clock_buffer_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# A lightly loaded buffer is no later at a smaller size, so the clock delay buffers stand first, slowest first
+set clock_buffer_sizes {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# The capture band's upper stages may take the smallest size, which delays the band toward its offset
+set clock_band_sizes {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_register_leaf_sizes {sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_leaf_small 12
 set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_16}
 set clock_small_leaf_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -167,11 +173,19 @@ set clock_leaf_tiny 2
 # Clock pin slew at ss that balancing may not exceed, in ns; the slew at tt is about 0.6 of that at ss,
 # which keeps it under sign-off's 150 ps
 set clock_sink_slew 0.24
+# Slew at ss that balancing may not exceed at the inputs of the tree's own cells, in ns
+set clock_stage_slew 0.45
 set clock_tiny_leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_gate_sizes {sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4}
-# A twig whose registers arrive this much before the clock's mean, in ns, gets a pad buffer
-set clock_pad_window 0.1
-set clock_pad_sizes {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+# Balancing aims every register's clock at this arrival at ss on the placement's parasitics, in ns, which
+# leaves 0.1 ns for the routes under the 2.9 ns goal (keighley-trc plan, Release 1.3), and a larger size
+# must bring a cell's registers clock_size_gain closer
+set clock_arrival_aim 2.95
+set clock_size_gain 0.02
+# Half the skew that the balancing allows each subtree about the aim, in ns
+set clock_skew_half 0.18
+# The capture band is clocked this much before its clock's mean at ss, in ns
+set clock_band_offset 0.25
 set clock_gate_gap 3.0
 # Bank clock gates and their copies stand in for twig buffers, so they start at the strongest size
 set clock_bank_gate sky130_fd_sc_hd__sdlclkp_4
@@ -183,6 +197,13 @@ set clock_balance_step 0.01
 # Timing repair after the tree
 set setup_margin 0.0
 set hold_margin 0.05
+# Setup slack at ss on the global routes that the power recovery leaves on every path at 12.5 ns: a
+# clk_cfg path loses 0.93 ns at the ECO's 12.02 ns (twice the 0.48 ns, less the smaller uncertainty),
+# and the routes and the ECO's hold repair take up to 0.15 ns more (keighley-trc plan, Release 1.3)
+set recovery_slack_floor 1.1
+# Output slew at ss that the power recovery may leave on a downsized cell, in ns, well inside the 1.5 ns limit
+set recovery_slew 0.9
+set metal_description eco/metal/description.tsv
 
 # Spare cells for metal-only changes
 # Clusters sit at the centres of the squares of this grid that hold registers, so that every register lies

@@ -60,6 +60,21 @@ proc latencies {clock} {
 }
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
+# Find the registers on the leaves of the capture band
+set band_registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *_bandleaf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} { set output [$inst findITerm Y] }
+    foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm isInputSignal]} { dict set band_registers [string map {\\ {}} [[$iterm getInst] getName]] 1 }
+    }
+}
+proc in_band {pin_name} {
+    set name [string map {\\ {}} $pin_name]
+    dict exists $::band_registers [string range $name 0 [expr {[string last / $name] - 1}]]
+}
+
 # Report insertion delay and skew of each tree
 set means {}
 set spans {}
@@ -78,6 +93,21 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
     lappend spans $least $most
     note [format "%-9s %5d registers, insertion delay %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
         $clock [dict size $found] $least $most $average [expr {$most - $least}]]
+
+    # Report the capture band apart, and the skew of the other registers
+    set band {}
+    set others {}
+    dict for {pin value} $found {
+        if {[in_band $pin]} { lappend band $value } else { lappend others $value }
+    }
+    if {[llength $band]} {
+        note [format "%-9s %5d registers outside the capture band, insertion delay %.3f to %.3f ns, skew %.3f ns" \
+            $clock [llength $others] [tcl::mathfunc::min {*}$others] [tcl::mathfunc::max {*}$others] \
+            [expr {[tcl::mathfunc::max {*}$others] - [tcl::mathfunc::min {*}$others]}]]
+        note [format "%-9s %5d registers in the capture band, insertion delay %.3f to %.3f ns, mean %.3f ns, %+.3f ns against the clock's mean" \
+            $clock [llength $band] [tcl::mathfunc::min {*}$band] [tcl::mathfunc::max {*}$band] [mean $band] \
+            [expr {[mean $band] - $average}]]
+    }
 }
 
 # Report the SRAM clock pins against the register mean of their clock
