@@ -11,7 +11,8 @@ were reviewed in the same way. Rows U1 to U7 are the findings on release 1.0 beh
 and on its first build, and rows V1 to V12 come from the review of the plan's Clock trees,
 Decoupling cells and Spare cells sections, held before the first run of the 1.1 flow by
 reviewers given only the requirements and the plan. Rows K1 to K5 come from the review of the
-plan's section Release 1.2, held before its first run in the same way.
+plan's section Release 1.2, held before its first run in the same way, and rows L1 to L9 from
+the review of the plan's section Release 1.3, held before its first build.
 
 .. list-table::
    :header-rows: 1
@@ -369,3 +370,72 @@ plan's section Release 1.2, held before its first run in the same way.
      - Both checks read the used spares from ``eco/metal/connections.tsv`` and take them as
        ordinary cells and registers.
      - ``make metal-eco-check`` (runs/, record 18)
+   * - L1
+     - The draft's tree power goal of 8.0 mW assumed that leaf wire dominates. Of the
+       ``clk_core`` leaves' 3.15 mW of switching, about 1.7 mW is the 3,666 register clock
+       pins, which no tree removes, and ``clkbuf_8`` leaves of at most 12 registers draw about
+       as much inside as the ``clkbuf_16`` leaves of release 1.1.
+     - Serious
+     - Goals set from the bottom-up count: tree power at most 9.0 mW, base power at most
+       59.0 mW. The plan derives its own estimate (8.6 mW) before the first build.
+     - ``make power-breakdown`` before and after (runs/, records 20 and 22)
+   * - L2
+     - The metal table named router-numbered nets and clusters numbered by occupied square.
+       In a rebuilt layout a name such as ``net4581`` can still exist as another net, so a
+       name check passes and a spare joins the wrong net.
+     - Serious
+     - The table is generated for each stepping by ``eco/metal/make_table.py`` from a
+       description by function, and fails where a name resolves differently.
+     - ``make metal-table-broken`` (two descriptions that resolve differently fail);
+       equivalence of the rebuilt metal revision (runs/, record 22)
+   * - L3
+     - Power recovery would take the drivers of the ``clk_cfg`` decode and read terms that
+       version 2 taps to their smallest size; a ``nor2_1`` allows 50.36 fF at ss against
+       86.07 fF for ``nor2_2``, and the metal stage cannot resize.
+     - Serious
+     - Every cell from a tapped net back to its synthesized driver is kept from the recovery.
+       The metal stage's slew and load check runs on the new database.
+     - The metal stage's electrical check and sign-off's slew and capacitance check on the
+       metal level (runs/, record 22)
+   * - L4
+     - Hold buffers run about 1,200 per ns of skew, so few hold buffers need an early capture
+       band, and with the latest registers at 2.979 ns a skew of 0.40 ns over all registers
+       forces the mean to at least 2.85 ns.
+     - Serious
+     - Skew is measured over the registers outside the capture band, and the band's offset is
+       stated and reported. Hold buffers at most 350.
+     - ``make clock-report`` at every corner; hold buffer count in the build table (runs/,
+       records 21 and 22)
+   * - L5
+     - Downsizing lowers clock-to-output delay at ff, release 1.1 sits at +0.052 ns against
+       the 0.05 ns margin, and a power recovery can leave slew and load violations.
+     - Minor
+     - The recovery runs before the base's last hold repair, and a design repair follows it.
+     - Sign-off's hold at ff and electrical check (runs/, record 22)
+   * - L6
+     - The draft held clock pin slew at every corner, but sign-off's limit is 150 ps at tt and
+       the project's own rule applies at ss.
+     - Minor
+     - Plan text corrected.
+     - Sign-off's clocks check (runs/, record 22)
+   * - L7
+     - The draft's 1.1 column mixed build 6 (509 hold buffers, 0.512 ns) with release 1.1
+       (build 9: 514, 0.510 ns).
+     - Minor
+     - Column corrected to records 14 and 17.
+     - None needed
+   * - L8
+     - ``make layout-digest-check`` held the rebuilt DEFs to release 1.1's digest inside
+       ``make signoff``, so it would fail once the base is rebuilt.
+     - Minor
+     - The digest check and the metal stage's start digest hold this stepping's layouts,
+       written by ``make layout-digest``; release 1.1's file stays as its record.
+     - ``make layout-digest-broken`` and ``metal-digest-broken`` (each fails on one moved
+       cell) (runs/, record 22)
+   * - L9
+     - The goals let the ss mean rise by up to 0.26 ns and set nothing at tt, ff or on the
+       spread from ss to ff, which the chip's tree must track.
+     - Minor
+     - Insertion delay at every corner and the spread are measured and given in *keighley-trc
+       integration*.
+     - ``make clock-report`` (runs/, record 22)

@@ -973,3 +973,174 @@ Checks
   against the base, as for the timing ECO; the floorplan and scan checks with the used spares
   read from the table as ordinary cells and registers; and the scan shift simulation through
   every chain of the new netlist.
+
+Release 1.3: power recovery for the next stepping
+-------------------------------------------------
+
+Release 1.3 rebuilds the three levels of release 1.2 for the next full-layer stepping, which
+may change every mask, so that the base draws less power at the workload. The function, the
+RTL and the synthesized netlist stay exactly as frozen, and the outline, macros, pins, power
+grid, decap plan and spare clusters keep their plan. What changes is the clock trees, the hold
+repair and a power recovery step on the data cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 and 1.2
+     - Goal for 1.3
+   * - Base power at the workload (sign-off ``power_mw``)
+     - 60.86 mW
+     - at most 59.0 mW
+   * - Tree power (tree cells by name, sign-off's instance table)
+     - 10.44 mW
+     - at most 9.0 mW
+   * - Skew at ss, each clock, registers outside the capture band
+     - 0.510 and 0.454 ns
+     - at most 0.40 ns
+   * - Capture band's mean against its clock's mean at ss
+     - at the mean
+     - stated offset, measured
+   * - Mean insertion delay at ss, each clock
+     - 2.643 and 2.596 ns
+     - at most 2.9 ns
+   * - The two trees' means, every corner
+     - within 0.06 ns
+     - within 0.1 ns
+   * - Hold buffers
+     - 514
+     - at most 350
+   * - Instances touched by the 83.2 MHz ECO
+     - 0
+     - at most 3%
+
+There is no goal on the number of tree buffers. Sign-off's clock pin slew limit (150 ps at tt)
+and the project's own clock slew rule at ss stay as they are.
+
+Where the power goes
+  Sign-off's per-instance table of the release 1.2 base, summed by class with
+  ``scripts/power_breakdown.py`` (runs/, record 20), puts 25.64 mW in the SRAMs, 14.61 mW
+  in the data registers (mostly their own clock pins' internal power), 5.20 mW in the data
+  gates, 4.52 mW in repair buffers, 10.44 mW in the clock trees and 0.02 mW in the 514 hold
+  buffers. Of the tree's power 4.34 mW is drawn inside its cells and 6.10 mW switching its
+  nets. The ``clk_core`` leaves take 6.05 mW, 2.90 mW of it inside 236 leaf buffers that are
+  mostly ``clkbuf_16``, and the 3,666 ``clk_core`` register clock pins switch 1.74 mW, which no
+  tree removes. The upper stages of ``clk_core`` take 3.42 mW, with 19.3 mm of their 41.5 mm of
+  wire in the ten trunk nets, and the ``clk_cfg`` tree 0.96 mW, since most of its banks are
+  gated off at the workload. Only the tree and the repair buffers leave room, so those are
+  where this release works.
+
+Estimate
+  Inside power follows a buffer's size: about 14.2 uW for a ``clkbuf_16`` at 80 MHz, 7.0 uW
+  for a ``clkbuf_8`` and 3.6 uW for a ``clkbuf_4`` (record 20's own cells). The estimate below
+  was made before the first build, for leaves of at most ten registers within 120 um that
+  start as ``clkbuf_4``:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Part
+       - Release 1.2 (mW)
+       - Estimate (mW)
+     * - ``clk_core`` register clock pins (floor)
+       - 1.74
+       - 1.74
+     * - ``clk_core`` leaf wire and leaf inputs
+       - 1.41
+       - 1.30, shorter spans but more leaves
+     * - ``clk_core`` leaf buffers, inside
+       - 2.90
+       - 1.66: 340 ``clkbuf_4`` at 3.7 uW, and a third of them raised to ``clkbuf_8``
+         for balance
+     * - ``clk_core`` upper stages
+       - 3.42
+       - 2.90, with the early subtrees' buffers downsized
+     * - ``clk_cfg`` tree and the clock gates
+       - 1.09
+       - 0.98
+     * - Total
+       - 10.44 (with the pads)
+       - 8.6
+
+  The estimate assumes that balancing can slow an early subtree by making its buffers smaller.
+  The builds showed that a lightly loaded buffer is no slower at a smaller size, because its
+  own delay is mostly intrinsic and a larger input only loads the stage above, so more leaves
+  were raised than assumed, and the upper stages kept more ``clkbuf_16`` cells.
+
+Tree structure
+  The five stages of release 1.1 stay (*Clock trees*), with these changes:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Stage
+       - Release 1.1
+       - Release 1.3
+     * - Leaf
+       - ``clkbuf_16`` (``clkbuf_8`` up to 12 registers), at most 20 registers within 200 um
+       - ``clkbuf_4`` at the start, at most 10 registers within 120 um; behind a bank gate
+         unchanged
+     * - Sizes that balancing may give
+       - ``clkbuf_4``, ``clkbuf_8``, ``clkbuf_16``; pad buffers in front of early twigs and
+         leaves
+       - ``clkdlybuf4s50_1``, ``clkdlybuf4s25_1``, ``clkbuf_2``, ``clkbuf_4``, ``clkbuf_8``,
+         ``clkbuf_16``; no pad buffers
+     * - Capture band
+       - on the ordinary leaves
+       - leaves, twigs, branches and a trunk of its own under the root, five stages deep
+
+  Balancing sizes the cells from the trunks down, each toward the size that brings its
+  registers closest to an aim of 2.95 ns late arrival at ss on the parasitics of the stage. A
+  cell's error is the larger of its registers' mean distance from the aim and the distance of
+  its earliest and latest register beyond 0.18 ns on either side, so a late corner of a subtree
+  is mended above it. A larger size is taken only where it comes at least 0.02 ns closer, so
+  early subtrees end on small buffers or clock delay buffers, which draw little power. No size
+  but the largest may leave a register clock pin over 0.24 ns of slew at ss, or another pin of
+  the tree over 0.45 ns. The global route stage sizes the trees again on the global routes.
+  The aim sets the trade between power and insertion delay: a later aim leaves more buffers
+  small. The routed mean at ss comes out about 0.15 ns under the aim, because the aim is a
+  late arrival and a mean reported midway between early and late arrivals is 2.5% lower.
+
+Capture band
+  The capture band is every register that takes ``core_obs`` through buffers, and every
+  register that a band register feeds through buffers alone (577 registers: the trigger and
+  encoder copies of the bus and the encoder's first rank). It is clocked 0.25 ns before its
+  clock's aim at ss, so that the ``core_obs`` inputs, whose minimum outside delay is 0, meet
+  hold without buffers. The band ends only where a path has logic: with only the input
+  registers early, the direct copies from the encoder copy into the encoder's first rank
+  needed about 150 hold buffers, and with the trigger copy alone in the band the inputs of the
+  encoder copy needed about 260 (runs/, record 21). Sign-off holds every register on a port
+  path within 500 ps of the mean, which the offset keeps well inside. The skew goal is
+  measured over the other registers, and the band's offset is reported beside it.
+
+Power recovery
+  After setup repair on the global routes, each data cell is tried at the next smaller drive
+  of its family, most slack first, and keeps it while every path through it keeps a setup
+  slack of at least 1.1 ns at 12.5 ns and its output slew stays under 0.9 ns. The floor is set
+  at the ECO's 12.02 ns: a ``clk_cfg`` path loses 0.93 ns there (0.96 ns of period, less the
+  smaller uncertainty), and the global routes and the ECO's hold repair take up to 0.15 ns
+  more, so no path that the recovery touches can fail the ECO's clock. Registers, clock
+  cells, delay cells, hold buffers and spares are left alone, and the drivers of every net
+  that version 2 taps are kept from downsizing, because the metal stage cannot resize a cell
+  and a smaller driver would break its load limit (review L3). A design repair of slew,
+  capacitance and fanout follows, and the base's last hold repair comes after both, so that
+  the faster clock-to-output of smaller loads is repaired (review L5). The resizer's own
+  power recovery (``repair_timing -recover_power``) moved about 400 buffers on this design
+  and downsized nothing, so the flow does not use it.
+
+Rebuilt levels
+  The three levels of release 1.2 are rebuilt on the new base: the 80 MHz base, its 83.2 MHz
+  timing ECO, and version 2 as a metal-only revision of the new 83.2 MHz database. The metal
+  stage's connection table is no longer committed, since the physical flow names nets and
+  clusters in order of creation and a rebuilt layout can keep a name and give it to another
+  net (review L2). ``eco/metal/make_table.py`` generates it for each stepping from
+  ``eco/metal/description.tsv``, which names each connection by function: a net by a pin of
+  the synthesized netlist that it reaches, a spare by the nearest cluster to a named register
+  whose flip-flop is on the right clock, and a chain position by tracing the new chains. The
+  script fails wherever a name resolves differently from its description. The metal stage's
+  start digest and the layout digest check in ``make signoff`` hold the layouts of this
+  stepping (``runs/release-1.3-layouts.sha256``, written by ``make layout-digest`` from the
+  recorded build), and release 1.1's digest file stays as its record. ``make
+  netlist-digest-check`` holds the synthesized netlist to release 1.1's byte for byte
+  (``runs/release-1.1-netlist.sha256``, written by ``make netlist-digest`` from a checkout of
+  release 1.1). Releases 1.1 and 1.2 stay buildable from their own commits.
