@@ -1095,8 +1095,10 @@ Tree structure
   its earliest and latest register beyond 0.18 ns on either side, so a late corner of a subtree
   is mended above it. A larger size is taken only where it comes at least 0.02 ns closer, so
   early subtrees end on small buffers or clock delay buffers, which draw little power. No size
-  but the largest may leave a register clock pin over 0.24 ns of slew at ss, or another pin of
-  the tree over 0.45 ns. The global route stage sizes the trees again on the global routes.
+  but the largest may leave a register clock pin over 0.21 ns of slew at ss, or another pin of
+  the tree over 0.45 ns. On the routed block the slew at tt is about 0.65 of that at ss, and a
+  ``clkbuf_2`` leaf of ten registers held to 0.24 ns on the global routes reached 0.157 ns at
+  tt after routing, over sign-off's 150 ps (runs/, record 21), hence the 0.21 ns. The global route stage sizes the trees again on the global routes.
   The aim sets the trade between power and insertion delay: a later aim leaves more buffers
   small. The routed mean at ss comes out about 0.15 ns under the aim, because the aim is a
   late arrival and a mean reported midway between early and late arrivals is 2.5% lower.

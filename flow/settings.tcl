@@ -170,9 +170,10 @@ set clock_leaf_small 12
 set clock_leaf_sizes {sky130_fd_sc_hd__clkbuf_16}
 set clock_small_leaf_sizes {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_leaf_tiny 2
-# Clock pin slew at ss that balancing may not exceed, in ns; the slew at tt is about 0.6 of that at ss,
-# which keeps it under sign-off's 150 ps
-set clock_sink_slew 0.24
+# Clock pin slew at ss that balancing may not exceed, in ns. On the routed block the slew at tt is about
+# 0.65 of that at ss, and a leaf at 0.24 ns on the global routes reached 0.157 ns at tt after routing, so
+# 0.21 ns keeps sign-off's 150 ps.
+set clock_sink_slew 0.21
 # Slew at ss that balancing may not exceed at the inputs of the tree's own cells, in ns
 set clock_stage_slew 0.45
 set clock_tiny_leaf_sizes {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
