@@ -603,13 +603,15 @@ $(METAL_TABLE): $(METAL_DESCRIPTION) build/synth/$(DESIGN).v $(METAL_START_DEF) 
 	@$(call check_start_digest,$(METAL_START_DEF))
 	$(MAKE_TABLE) $(METAL_DESCRIPTION) --out $@
 
-# See the table fail on a pin named with another net, and on a spare flop whose nearest cluster is on clk_core
+# See the table fail on a pin named with another net, on a spare flop whose nearest cluster is on clk_core,
+# and on a gate's pin named by its name
 metal-table-broken: $(METAL_DESCRIPTION) build/synth/$(DESIGN).v $(METAL_START_DEF) $(SRAM_LEF) eco/metal/make_table.py
 	@mkdir -p build/metal_eco/check
 	sed 's/^nor2:wrap_old\(.*\)_4168_@/nor2:wrap_old\1_4175_@/' $< > build/metal_eco/check/other_net.tsv
 	sed 's/^flop:wrapped_copy@[^ ]*/flop:wrapped_copy@u_buffer.status_wrapped$$_DFF_P_/' $< \
 		> build/metal_eco/check/core_flop.tsv
-	@for name in other_net core_flop; do \
+	sed 's/=u_axi_slave._0793_/A1/' $< > build/metal_eco/check/pin_name.tsv
+	@for name in other_net core_flop pin_name; do \
 		if $(MAKE_TABLE) build/metal_eco/check/$$name.tsv --out build/metal_eco/check/$$name.out \
 			> build/metal_eco/check/$$name.log 2>&1; then \
 			echo "metal-table-broken: FAIL, a table was written from build/metal_eco/check/$$name.tsv"; exit 1; \
@@ -620,7 +622,9 @@ metal-table-broken: $(METAL_DESCRIPTION) build/synth/$(DESIGN).v $(METAL_START_D
 		{ echo "metal-table-broken: FAIL, other_net.tsv failed for another reason"; exit 1; }
 	@grep -q "not from a clk_cfg leaf" build/metal_eco/check/core_flop.log || \
 		{ echo "metal-table-broken: FAIL, core_flop.tsv failed for another reason"; exit 1; }
-	@echo "metal-table-broken: the table failed on both broken descriptions, as it must"
+	@grep -q "is named by its pin" build/metal_eco/check/pin_name.log || \
+		{ echo "metal-table-broken: FAIL, pin_name.tsv failed for another reason"; exit 1; }
+	@echo "metal-table-broken: the table failed on the three broken descriptions, as it must"
 
 # Write the digests of the two routed layouts from the recorded build
 layout-digest:

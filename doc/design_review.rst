@@ -385,8 +385,10 @@ the review of the plan's section Release 1.3, held before its first build.
        name check passes and a spare joins the wrong net.
      - Serious
      - The table is generated for each stepping by ``eco/metal/make_table.py`` from a
-       description by function, and fails where a name resolves differently.
-     - ``make metal-table-broken`` (two descriptions that resolve differently fail);
+       description by function, and fails where a name resolves differently. Gate pins are
+       named by the net that they take, since the repairs swap equal inputs.
+     - ``make metal-table-broken`` (three descriptions that resolve differently fail: a pin
+       of another net, a flop near ``clk_core`` registers, a gate's pin named by its name);
        equivalence of the rebuilt metal revision (runs/, record 22)
    * - L3
      - Power recovery would take the drivers of the ``clk_cfg`` decode and read terms that

@@ -1137,9 +1137,13 @@ Rebuilt levels
   clusters in order of creation and a rebuilt layout can keep a name and give it to another
   net (review L2). ``eco/metal/make_table.py`` generates it for each stepping from
   ``eco/metal/description.tsv``, which names each connection by function: a net by a pin of
-  the synthesized netlist that it reaches, a spare by the nearest cluster to a named register
-  whose flip-flop is on the right clock, and a chain position by tracing the new chains. The
-  script fails wherever a name resolves differently from its description. The metal stage's
+  the synthesized netlist that it reaches, a pin of an existing gate by the synthesized net that
+  it takes, a spare by the nearest cluster to a named register whose flip-flop is on the right
+  clock, and a chain position by tracing the new chains. The script fails wherever a name
+  resolves differently from its description. A gate's pin is not named by its name, because
+  the repairs swap equal inputs: the read multiplexer ``u_axi_slave._2564_`` takes the read
+  term on ``A1`` in release 1.1's layout and on ``A3`` in this one, and a table that kept
+  ``A1`` failed the equivalence proof (runs/, record 22). The metal stage's
   start digest and the layout digest check in ``make signoff`` hold the layouts of this
   stepping (``runs/release-1.3-layouts.sha256``, written by ``make layout-digest`` from the
   recorded build), and release 1.1's digest file stays as its record. ``make

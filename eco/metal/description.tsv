@@ -3,7 +3,9 @@
 # written KIND:LABEL, with @REGISTER on its first row: it is taken from the nearest cluster to that
 # register whose spare of the kind is still free. An existing net is written NET@INSTANCE:PIN, the
 # segment of the synthesized net NET that reaches that pin in the layout. A spare flop goes into the
-# chain in front of a register, taking scan_enable@REGISTER on SCE and scan_data@REGISTER on SCD.
+# chain in front of a register, taking scan_enable@REGISTER on SCE and scan_data@REGISTER on SCD. A pin
+# of an existing gate is written =NET, the input that takes the synthesized net NET in the layout, since
+# the repairs may swap a gate's equal inputs.
 # Nets named metal_* are new. eco/metal/make_table.py writes the table from these rows.
 
 # WRAPPED copy on a clk_cfg leaf, loaded every cycle, never cleared
@@ -78,7 +80,7 @@ inv:wrap_read_n                           Y      metal_wrap_read_n
 and2:read_bit4@u_axi_slave.s_axi_rdata[4]$_DFFE_PP_  A  u_axi_slave._0524_@u_axi_slave._2294_:Y
 and2:read_bit4                            B      metal_wrap_read_n
 and2:read_bit4                            X      metal_read_bit4_n
-u_axi_slave._2296_                        A3     metal_read_bit4_n
+u_axi_slave._2296_       =u_axi_slave._0524_     metal_read_bit4_n
 
 # ID.VERSION 2, bit 8 cleared and bit 9 set when ID is read
 # The decode is buffered because it runs a long way to the read data.
@@ -95,8 +97,8 @@ inv:id_read_n                             Y      metal_id_read_n
 and2:read_bit8@u_axi_slave.s_axi_rdata[8]$_DFFE_PP_  A  u_axi_slave._0747_@u_axi_slave._2517_:Y
 and2:read_bit8                            B      metal_id_read_n
 and2:read_bit8                            X      metal_read_bit8
-u_axi_slave._2518_                        A1     metal_read_bit8
+u_axi_slave._2518_       =u_axi_slave._0747_     metal_read_bit8
 or2:read_bit9@u_axi_slave.s_axi_rdata[9]$_DFFE_PP_  A  u_axi_slave._0793_@u_axi_slave._2563_:Y
 or2:read_bit9                             B      metal_id_read
 or2:read_bit9                             X      metal_read_bit9
-u_axi_slave._2564_                        A1     metal_read_bit9
+u_axi_slave._2564_       =u_axi_slave._0793_     metal_read_bit9

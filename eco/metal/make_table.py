@@ -349,6 +349,26 @@ class Resolver:
             return self.chain_net(*match.groups(), pin, label)
         raise Fault(f"net {field} is neither metal_*, NET@INSTANCE:PIN, scan_enable@REGISTER nor scan_data@REGISTER")
 
+    def pin_taking(self, instance, label, name):
+        """The input pin of an existing gate that takes the synthesized net NAME in the layout"""
+        if label is not None:
+            raise Fault(f"={name} names a pin of an existing instance, not of spare {label}")
+        synthesized, layout = self.synthesized, self.layout
+        named = synthesized.find(name)
+        expected = source(synthesized, named, synthesized.cell)
+        expected = (escape(expected[0]), expected[1], expected[2] % 2)
+        pins = []
+        for pin, direction in sorted(layout.directions[layout.masters[instance]].items()):
+            if direction != "INPUT" or (instance, pin) not in layout.pin_nets:
+                continue
+            found = source(layout, layout.net(instance, pin), layout.masters.get)
+            if (found[0], found[1], found[2] % 2) == expected:
+                pins.append(pin)
+        if len(pins) != 1:
+            raise Fault(f"{len(pins)} input pins of {instance} take {name} in the layout {pins}, not one")
+        log(f"{instance} {pins[0]} takes {name}")
+        return pins[0]
+
     def pin_net(self, name, instance, pin):
         synthesized, layout = self.synthesized, self.layout
         named = synthesized.find(name)
@@ -460,6 +480,11 @@ def main():
     for number, instance_field, pin, net_field in rows:
         try:
             instance, label = resolver.instance(instance_field, number)
+            if pin.startswith("="):
+                pin = resolver.pin_taking(instance, label, pin[1:])
+            elif label is None and not FLOP.match(base_name(layout.masters[instance])):
+                raise Fault(f"{instance} {pin} is named by its pin, which the repairs may swap on a gate; "
+                            f"name it by the net that it takes (={instance_field.rsplit('.', 1)[0]}.NET)")
             if pin not in layout.directions[layout.masters[instance]]:
                 raise Fault(f"{instance} ({layout.masters[instance]}) has no pin {pin}")
             if (instance, pin) in first:
