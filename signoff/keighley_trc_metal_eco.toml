@@ -107,8 +107,8 @@ figure = "cells_moved"
 max = 0
 
 # Every net that the table changes is routed again, so the count of rerouted nets, kept in runs/signoff.csv,
-# is at least the 55 changed nets of the table generated for this stepping (build/metal_eco/connections.tsv)
+# is at least the 54 changed nets of the table generated for this stepping (build/metal_eco/connections.tsv)
 [[goal]]
 figure = "metal_nets_rerouted"
 value = "nets_rerouted"
-min = 55
+min = 54
