@@ -73,43 +73,53 @@ hold uncertainty of every path between the clocks, so you need not budget it aga
 chip's clock tree must hold it.
 
 Each clock port feeds a tree that is built inside the block, five stages deep to every
-register (*keighley-trc plan*, section Clock trees). The insertion delay below is the clock
-arrival at the block's registers, from the port, on the extracted routed block of release 1.1
-(``make clock-report``, runs/, records 10 and 14). The SRAM clock pins sit behind clock gates
-and are clocked 0.17 to 0.35 ns before the registers.
+register (*keighley-trc plan*, sections Clock trees and Release 1.3). The insertion delay below
+is the clock arrival at the block's registers, from the port, on the extracted routed block of
+release 1.3 (``make clock-report``, runs/, record 22). The registers of the ``core_obs``
+capture band are clocked a little before the rest of ``clk_core`` and are given apart. The SRAM
+clock pins sit behind clock gates and are clocked before the registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
      - ``clk_core`` min to max (ns)
+     - ``clk_core`` capture band (ns)
      - ``clk_cfg`` min to max (ns)
      - SRAM clock pins (ns)
    * - ss_100C_1v60, max RC
-     - 2.467 to 2.978 (mean 2.643)
-     - 2.487 to 2.941 (mean 2.596)
-     - 2.091 to 2.439
+     - 2.556 to 3.004 (mean 2.776)
+     - 2.551 to 2.627 (mean 2.590)
+     - 2.397 to 3.069 (mean 2.719)
+     - 2.298 to 2.815
    * - tt_025C_1v80, nominal RC
-     - 1.354 to 1.685 (mean 1.475)
-     - 1.350 to 1.580 (mean 1.419)
-     - 1.132 to 1.311
+     - 1.400 to 1.660 (mean 1.529)
+     - 1.402 to 1.441 (mean 1.422)
+     - 1.343 to 1.711 (mean 1.489)
+     - 1.250 to 1.508
    * - ff_n40C_1v95, min RC
-     - 0.887 to 1.108 (mean 0.973)
-     - 0.889 to 1.026 (mean 0.935)
-     - 0.728 to 0.852
+     - 0.914 to 1.087 (mean 1.001)
+     - 0.922 to 0.948 (mean 0.935)
+     - 0.893 to 1.141 (mean 0.982)
+     - 0.807 to 0.972
 
-The means of the two trees lie within 0.06 ns of each other at every corner. The mean moves by
-1.67 ns (``clk_core``) and 1.66 ns (``clk_cfg``) from ss to ff, which the chip's own tree has to
-track; release 1.0 moved by 2.16 ns. The chip's clock tree should treat each port as a sink
-with this delay behind it. The ECO revision keeps the trees unchanged. Release 1.0 (commit
-59d216b) had 3.311 to 3.626 ns (mean 3.448) and 3.317 to 3.460 ns (mean 3.396) at ss.
+The ``clk_core`` means include the capture band. The means of the two trees lie within
+0.06 ns of each other at every corner (``clk_core`` later by 0.056 ns at ss, 0.040 ns at tt and
+0.018 ns at ff). The mean moves by 1.775 ns (``clk_core``) and 1.737 ns (``clk_cfg``) from ss to
+ff, which the chip's own tree has to track; release 1.1 moved by 1.67 and 1.66 ns, and release
+1.0 by 2.16 ns. The ss mean is 0.13 ns later than release 1.1's (2.643 and 2.596 ns), because
+the trees of release 1.3 are built for power. The chip's clock tree should treat each port as
+a sink with this delay behind it. The ECO revision and the metal revision keep the trees
+unchanged. Releases 1.1 and 1.2 (commits 9444084 and fcb6bfd) had 2.467 to 2.978 ns (mean
+2.643) and 2.487 to 2.941 ns (mean 2.596) at ss, and release 1.0 (commit 59d216b) 3.311 to
+3.626 ns (mean 3.448) and 3.317 to 3.460 ns (mean 3.396).
 
 The Liberty views carry the insertion delay in every arc from a clock port. For example the
 arc from ``clk_core`` to ``core_halt`` in the slow view (``keighley_trc_slow.lib``) of release
-1.1 gives a rise delay of 3.463 ns at a clock slew of 0 ns and the smallest load (1.1 fF), of
-which about 2.6 ns is the tree and the rest the flip-flop and the output buffer (release 1.0:
-4.154 ns). The views are written with the extracted parasitics read ahead of the constraints,
-as sign-off reads them (runs/, records 12 and 14):
+1.3 gives a rise delay of 3.580 ns at a clock slew of 0 ns and the smallest load (1.2 fF), of
+which about 2.8 ns is the tree and the rest the flip-flop and the output buffer (release 1.1:
+3.463 ns, release 1.0: 4.154 ns). The views are written with the extracted parasitics read
+ahead of the constraints, as sign-off reads them (runs/, records 12 and 22):
 
 .. code-block:: text
 
@@ -119,7 +129,7 @@ as sign-off reads them (runs/, records 12 and 14):
        related_pin : "clk_core";
        timing_type : rising_edge;
        cell_rise(template_5) {
-         values("3.46276,3.48277,3.53518,4.39936,7.04358", ...
+         values("3.58019,4.00425,4.80005,7.11578", ...
 
 Both clocks are constrained with a 50% duty cycle. The read data of the buffer macros are
 captured half a ``clk_core`` cycle after its falling edge, so a large duty-cycle error at

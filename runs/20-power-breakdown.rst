@@ -1,5 +1,5 @@
-20: power by class before the power recovery
-=============================================
+20: power by class before and after the power recovery
+======================================================
 
 The base of release 1.2 draws 60.86 mW at the workload (sign-off's ``power_mw``, mode func,
 corner tt_025C_1v80). Release 1.3 recovers power in the layout, so the base's power was first
@@ -23,58 +23,103 @@ that their Liberty capacitance takes of the leaf net's, with the wire from the s
    :header-rows: 1
 
    * - Class
-     - Cells
+     - Cells, 1.2
      - Release 1.2 (mW)
+     - Cells, 1.3
+     - Release 1.3 (mW)
    * - SRAMs
      - 8
      - 25.637
-   * - ``clk_core`` leaves
+     - 8
+     - 25.637
+   * - ``clk_core`` leaves (1.3: and the capture band's leaves)
      - 236
      - 6.054
-   * - ``clk_core`` twigs
+     - 399 and 58
+     - 4.542 and 0.658
+   * - ``clk_core`` twigs (1.3: and the band's)
      - 45
      - 1.578
-   * - ``clk_core`` branches
+     - 66 and 9
+     - 1.412 and 0.186
+   * - ``clk_core`` branches (1.3: and the band's)
      - 29
      - 0.701
-   * - ``clk_core`` trunks and root
+     - 27 and 2
+     - 0.718 and 0.079
+   * - ``clk_core`` trunks and root (1.3: and the band's trunk)
      - 11
      - 1.085
+     - 10 and 1
+     - 0.982 and 0.022
    * - ``clk_core`` pad buffers
      - 14
      - 0.059
+     - none
+     - 0.000
    * - ``clk_cfg`` tree, all stages
      - 192
      - 0.963
+     - 225
+     - 0.879
+   * - Tree, all cells by name
+     - 527
+     - 10.440
+     - 797
+     - 9.479
    * - Bank and SRAM clock gates
+     - 74
+     - 0.125
      - 74
      - 0.125
    * - Register clock pins (within the leaves above)
      - 3,666 and 2,102
      - 1.744 and 0.075
+     - 3,666 and 2,102
+     - 1.745 and 0.075
    * - Hold buffers
      - 514
      - 0.019
-   * - Repair buffers (``rebuffer*`` 4.209 mW, ``load_slew*`` 0.228 mW, others 0.087 mW)
+     - 481
+     - 0.025
+   * - Repair buffers (``rebuffer*``, ``load_slew*``, others)
      - 5,290
-     - 4.524
-   * - Data logic, registers (``u_buffer`` 4.644, ``u_encoder`` 3.997, ``u_packer`` 2.962,
-       ``u_capture`` 1.589, counters 0.825, others 0.594)
+     - 4.524 (4.209, 0.228, 0.087)
+     - 4,995
+     - 4.329 (4.032, 0.189, 0.108)
+   * - Data logic, registers (``u_buffer``, ``u_encoder``, ``u_packer``, ``u_capture``,
+       counters, others)
      - 5,674
-     - 14.611
-   * - Data logic, gates (``u_packer`` 2.078, comparators 1.513, top level 0.871,
-       ``u_encoder`` 0.614, others 0.125)
+     - 14.611 (4.644, 3.997, 2.962, 1.589, 0.825, 0.594)
+     - 5,674
+     - 14.530 (4.596, 3.997, 2.958, 1.561, 0.825, 0.593)
+   * - Data logic, gates (``u_packer``, comparators, top level, ``u_encoder``, others)
      - 15,724
-     - 5.201
+     - 5.201 (2.078, 1.513, 0.871, 0.614, 0.125)
+     - 15,700
+     - 5.110 (1.975, 1.492, 0.910, 0.617, 0.116)
    * - Spares and their ties
      - 846
      - 0.304
+     - 846
+     - 0.305
    * - Decap, taps, fill and antenna diodes
      - 426,024
      - 0.000
-   * - Total
+     - 427,403
+     - 0.000
+   * - Total (sign-off ``power_mw``)
      -
      - 60.862
+     - 
+     - 59.539
+
+The release 1.3 column is the base of release 1.3 (record 22), from the same script on the
+sign-off folder of ``make record`` (``make power-breakdown``). The tree draws 0.96 mW less, the
+repair buffers 0.20 mW less and the data cells 0.17 mW less, where the power recovery
+downsized 2,334 cells; the SRAMs and the register clock pins are unchanged. ``make
+power-breakdown-broken`` sees the script stop on the instance table without the ``u_buffer``
+rows (``FAIL the classes sum to 54.811 mW, sign-off gives 59.539 mW`` in the run of record 22).
 
 Where the tree's power goes
 ---------------------------

@@ -3,7 +3,9 @@
 
 Release 1.3 rebuilds the clock trees of the base for power (*keighley-trc plan*, section
 Release 1.3). Every build below ran the flow from the stitched placement of the frozen netlist
-through routing and the repair rounds, except where it was stopped earlier. Clock figures are
+through routing and the repair rounds, except where it was stopped earlier; the tree stage,
+global route and detailed routing each took under two minutes, so each build was judged on the
+tree stage's and global route's arrivals and then on the routed clock report. Clock figures are
 from ``make clock-report`` on the routed block's extraction at ss (mean of early and late
 arrival), skew of ``clk_core`` over the registers outside the capture band, and the band's
 mean against its clock's mean. Power is sign-off's ``power_mw`` of the base at the workload
@@ -270,5 +272,17 @@ of overflow around cluster c037, and after the limit was lifted, the timing chec
 ``_5024_`` (``nor2_1``, 1.60 ns of slew at ss, 0.06 pF against 0.05 pF), which drives the select
 of the read multiplexer in c028. The metal route now leaves up to 10 tracks of overflow to the
 detailed router, whose rule check still fails the stage on any violation, and the base gives
-each tapped cell of the smallest drive the next size before the recovery (16 of the 42). The
+each tapped cell of the smallest drive the next size before the recovery (17 of the 42 in the release build). The
 stage then passed: 0 routing violations, 0 pins over their limits.
+
+Clock pin slew after routing
+----------------------------
+
+The first build of the release's flow (build 17 with the tapped drivers raised) had the
+largest register clock pin slew at 0.157 ns at tt on the routed block, over sign-off's
+150 ps: ``clkbuf_2`` leaves of ten or eleven registers (``clk_cfg_leaf_1`` on the AXI slave,
+``clk_core_leaf_218`` on the encoder body) that balancing had held to 0.24 ns at ss on the
+global routes reached 0.242 ns at ss after routing, and the slew at tt is about 0.65 of that
+at ss. Balancing now holds register clock pins to 0.21 ns at ss. On the rebuilt block the
+largest is 0.224 ns at ss and 0.138 ns at tt, and the skew of ``clk_cfg`` rose from 0.574 to
+0.673 ns, since fewer leaves may take the smallest sizes.

@@ -216,3 +216,36 @@ otherwise. Before the clock tree, clocks are ideal.
      - 21,467 and 21,443 (version 2) synthesized, 28,758 placed; metal ECO 0 cells changed, 58
        nets rerouted
      - die 1,529.96 x 3,835.20 um, 46.0%
+   * - `20 <20-power-breakdown.rst>`_
+     - e2f39e9
+     - power of release 1.2's base summed by class from sign-off's instance table, and of release
+       1.3's beside it
+     - not judged
+     - not judged
+     - not judged
+     -
+     -
+     - as runs 19 and 22
+     -
+   * - `21 <21-clock-trees-1.3.rst>`_
+     - 3a00e26 to 77b92d9
+     - nineteen builds of the release 1.3 trees and the power recovery, seventeen of them
+       routed; sign-off's power check on most
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     - 773 to 797 tree cells, 391 to 765 hold buffers
+     - as run 19
+   * - `22 <22-release-1.3-build.rst>`_
+     - 03fb8e5
+     - release 1.3 build: make record on the three levels; SIGNOFF PASS on each
+     - +1.290 (base), +0.899 (ECO), +0.901 (metal ECO)
+     - 0.00
+     - +0.333 (ss); +0.049 (ff) base and ECO, +0.050 metal ECO
+     - 0
+     - 0
+     - 21,467 and 21,443 (version 2) synthesized, 28,707 placed; ECO 0 touched; metal ECO 0 cells
+       changed, 62 nets rerouted
+     - die 1,529.96 x 3,835.20 um, 45.8%

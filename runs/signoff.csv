@@ -2,50 +2,50 @@ name,figure,value
 keighley_trc,bench_cycles,260537
 keighley_trc,bench_halt_latency_cycles,3
 keighley_trc,bench_records_per_cycle,1
-keighley_trc,cell_area_um2,313542
+keighley_trc,cell_area_um2,303572
 keighley_trc,core_area_um2,5.75723e+06
 keighley_trc,die_area_um2,5.8677e+06
-keighley_trc,excepted_endpoints,4936
+keighley_trc,excepted_endpoints,4944
 keighley_trc,exceptions,8
-keighley_trc,hold_slack_ns,0.052357
+keighley_trc,hold_slack_ns,0.049444
 keighley_trc,max_delays_ns,87.5
 keighley_trc,period_ns,12.5
-keighley_trc,power_mw,60.8622
-keighley_trc,setup_slack_ns,2.0141
+keighley_trc,power_mw,59.5392
+keighley_trc,setup_slack_ns,1.28996
 keighley_trc,synth_cells,21467
-keighley_trc,timed_endpoints,23725
-keighley_trc,wire_length_um,2.82225e+06
+keighley_trc,timed_endpoints,23729
+keighley_trc,wire_length_um,2.80169e+06
 keighley_trc_eco,bench_cycles,260537
 keighley_trc_eco,bench_halt_latency_cycles,3
 keighley_trc_eco,bench_records_per_cycle,1
-keighley_trc_eco,cell_area_um2,313542
+keighley_trc_eco,cell_area_um2,303572
 keighley_trc_eco,core_area_um2,5.75723e+06
 keighley_trc_eco,die_area_um2,5.8677e+06
 keighley_trc_eco,eco_touched_share,0
-keighley_trc_eco,excepted_endpoints,4936
+keighley_trc_eco,excepted_endpoints,4944
 keighley_trc_eco,exceptions,8
-keighley_trc_eco,hold_slack_ns,0.052357
+keighley_trc_eco,hold_slack_ns,0.049444
 keighley_trc_eco,max_delays_ns,86.06
 keighley_trc_eco,period_ns,12.02
-keighley_trc_eco,power_mw,62.4882
-keighley_trc_eco,setup_slack_ns,1.8461
+keighley_trc_eco,power_mw,61.1124
+keighley_trc_eco,setup_slack_ns,0.899205
 keighley_trc_eco,synth_cells,21467
-keighley_trc_eco,timed_endpoints,23725
-keighley_trc_eco,wire_length_um,2.82225e+06
+keighley_trc_eco,timed_endpoints,23729
+keighley_trc_eco,wire_length_um,2.80169e+06
 keighley_trc_metal_eco,bench_cycles,260559
 keighley_trc_metal_eco,bench_halt_latency_cycles,3
 keighley_trc_metal_eco,bench_records_per_cycle,1
-keighley_trc_metal_eco,cell_area_um2,313542
+keighley_trc_metal_eco,cell_area_um2,303572
 keighley_trc_metal_eco,core_area_um2,5.75723e+06
 keighley_trc_metal_eco,die_area_um2,5.8677e+06
-keighley_trc_metal_eco,excepted_endpoints,4940
+keighley_trc_metal_eco,excepted_endpoints,4948
 keighley_trc_metal_eco,exceptions,8
-keighley_trc_metal_eco,hold_slack_ns,0.052178
+keighley_trc_metal_eco,hold_slack_ns,0.049861
 keighley_trc_metal_eco,max_delays_ns,86.06
-keighley_trc_metal_eco,metal_nets_rerouted,58
+keighley_trc_metal_eco,metal_nets_rerouted,62
 keighley_trc_metal_eco,period_ns,12.02
-keighley_trc_metal_eco,power_mw,62.4925
-keighley_trc_metal_eco,setup_slack_ns,1.84636
+keighley_trc_metal_eco,power_mw,61.119
+keighley_trc_metal_eco,setup_slack_ns,0.900955
 keighley_trc_metal_eco,synth_cells,21443
-keighley_trc_metal_eco,timed_endpoints,23737
-keighley_trc_metal_eco,wire_length_um,2.82659e+06
+keighley_trc_metal_eco,timed_endpoints,23741
+keighley_trc_metal_eco,wire_length_um,2.80605e+06

@@ -67,12 +67,15 @@ flow scripts' platforms.
 | `make place` | Synthesis, floorplan, pins, power grid, scan flop swap and placement into `build/` |
 | `make route`, `make gds`, `make views` | The base to the routed database, its GDS, and its abstract, netlist, SDC, SPEF and Liberty |
 | `make eco` | The timing ECO rounds at 12.02 ns on the routed base, and the ECO's GDS and views |
-| `make metal-eco` | Version 2 on the 83.2 MHz layout in metal alone, from `eco/metal/connections.tsv`, with its timing, GDS, views and picture |
+| `make metal-table` | The metal change's connection table for this stepping, generated from `eco/metal/description.tsv` by `eco/metal/make_table.py` |
+| `make metal-eco` | Version 2 on the 83.2 MHz layout in metal alone, from that table, with its timing, GDS, views and picture |
 | `make signoff` | The three revisions to GDS and views, the project's own checks, sign-off of each, and `make handoff` |
 | `make record` | Sign-off of the three revisions, writing their figures to `runs/signoff.csv`, to be committed |
 | `make release` | `make signoff` under sign-off's release bars |
 | `make handoff` | Each revision's netlist, GDS, LEF, Liberty, SPEF, SDC, timing and IR reports into `build/handoff/` |
 | `make metal-eco-check`, `make equivalence-metal` | The metal revision's instances, macros, supply wiring and masks against the 83.2 MHz revision, its floorplan and scan checks, and the proof of its routed netlist against the version-2 RTL |
+| `make power-breakdown` | The base's power at the workload by class, from the instance table of the last sign-off run |
+| `make netlist-digest-check`, `make layout-digest-check` | The synthesized netlist against release 1.1's digest, and the two routed layouts against this stepping's |
 | `make clock-report`, `make decap-report` | Insertion delay, skew and clock pin slew of both trees at every corner; decap cells, capacitance, leakage and plain sites, with a picture |
 | `make timing-compare` | The router's worst setup and hold per mode and corner against sign-off's, on sign-off's parasitics |
 | `make eco-trial`, `make eco-trial-dense` | One ECO round on the base with the hold margin raised to 0.15 ns, and the same with decap in every plain site, which must clear decap under its new cells |
