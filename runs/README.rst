@@ -249,3 +249,14 @@ otherwise. Before the clock tree, clocks are ideal.
      - 21,467 and 21,443 (version 2) synthesized, 28,707 placed; ECO 0 touched; metal ECO 0 cells
        changed, 62 nets rerouted
      - die 1,529.96 x 3,835.20 um, 45.8%
+   * - `23 <23-release-1.3-clean.rst>`_
+     - 0b5d341
+     - release 1.3: make release from a clean checkout; SIGNOFF PASS on the three levels under
+       the release bars
+     - +1.290 (base), +0.899 (ECO), +0.901 (metal ECO)
+     - 0.00
+     - +0.333 (ss); +0.049 (ff) base and ECO, +0.050 metal ECO
+     - 0
+     - 0
+     - as run 22
+     - die 1,529.96 x 3,835.20 um, 45.8%

@@ -8,50 +8,68 @@ core), encodes each traced bundle as a record with a cycle delta, packs the reco
 macros. Software configures it and reads the buffer back over AXI4-Lite. It is one flat
 sky130hd block, `keighley_trc`, signed off at 80 MHz and, by timing ECO on the routed
 database, at 83.2 MHz, and in a third revision that changes only metal to add a wrap interrupt.
+Release 1.3 rebuilds all three for the next stepping with less power.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit fcb6bfd. It adds a third revision, `keighley_trc_metal_eco`, for the
-next stepping: the 83.2 MHz layout of release 1.1 with version 2 of the register interface
-(`ID.VERSION` 2 and the `WRAP` interrupt, `IRQ_STATUS[4]` and `IRQ_ENABLE[4]`), built from 23
-spare cells in metal and vias alone. Every cell, decap and fill cell keeps its master and place,
-and every layer below `mcon` equals the 83.2 MHz revision's. The two revisions of release 1.1
-are rebuilt unchanged, and their routed DEFs equal the digests in
-`runs/release-1.1-layouts.sha256`. The version-2 RTL, model and bench are patches in `eco/metal`
-applied to copies, so the released sources stay as they were. `make release` from a clean
-checkout of fcb6bfd gave SIGNOFF PASS on all three levels under the release bars, with the
-project's own checks (run 19).
+Release 1.3 is commit 0b5d341. It rebuilds the three levels for the next full-layer
+stepping so that the base draws less power: clock trees built for power (small leaves, early
+subtrees on small buffers and clock delay buffers instead of pad buffers, and a `core_obs`
+capture band of its own clocked early), a power recovery step that downsizes data cells above a
+setup slack floor set at 12.02 ns, and a capture band that ends where logic starts. The RTL and
+the synthesized netlist are unchanged: the netlist equals release 1.1's byte for byte
+(`runs/release-1.1-netlist.sha256`). The 83.2 MHz ECO needed no repair, and version 2 is again
+built from 23 spare cells in metal alone, from a connection table that `eco/metal/make_table.py`
+generates for the stepping. `make release` from a clean checkout of 0b5d341 gave SIGNOFF
+PASS on `keighley_trc`, `keighley_trc_eco` and `keighley_trc_metal_eco` under the release bars,
+with the project's own checks (run 23). The base draws 59.54 mW at the workload against
+60.86 mW in release 1.2.
 
-Release 1.1 is commit 9444084 (run 17), and release 1.0 is commit 59d216b (runs 09 and 13).
+Release 1.2 is commit fcb6bfd (run 19), release 1.1 is commit 9444084 (run 17), and release 1.0
+is commit 59d216b (runs 09 and 13). Each builds from its own commit.
 
-| Target | Limit | 1.2 metal ECO | 1.1 base | 1.1 ECO | Runs |
-|---|---|---|---|---|---|
-| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO | 12.02, 24.04 ns | 12.5, 25 ns | 12.02, 24.04 ns | 17, 18, 19 |
-| Setup at ss_100C_1v60 with OCV | slack >= 0 | +1.846 ns, TNS 0 | +2.014 ns, TNS 0 | +1.846 ns, TNS 0 | 17, 18, 19 |
-| Hold at ss, at ff | slack >= 0 | +0.266, +0.052 ns | +0.264, +0.052 ns | +0.264, +0.052 ns | 17, 18, 19 |
-| Cells added, removed, resized or moved | 0 for the metal ECO; at most 3% for the timing ECO | 0, 0, 0, 0; 58 nets rerouted | | 0 of 28,758 | 17, 18, 19 |
-| Layers below `mcon` against the 83.2 MHz revision | equal | equal (25 layers) | | | 18, 19 |
-| Mean clock insertion delay at ss, `clk_core`, `clk_cfg` | none | same tree | 2.643, 2.596 ns | same tree | 14, 17 |
-| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | same cells | 45.7% placed, 46.0% routed | same | 14, 17 |
-| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | 17, 19 |
-| Static IR drop per rail | 3% | 0.076% (1.37 mV) | 0.073% (1.32 mV) | 0.076% (1.36 mV) | 17, 18, 19 |
-| Power, full-rate workload | none | 62.49 mW | 60.86 mW | 62.49 mW | 17, 18, 19 |
-| Decap, spare cells | none | same cells; 23 of 752 spares in use | 1,400.0 pF in 29,690 cells; 94 clusters of 9 cells | same | 14, 18 |
-| DRC, LVS, antennas | clean | clean (DRC 1,584 s, LVS 926 s) | clean (1,562 s, 910 s) | clean (1,513 s, 862 s) | 19 |
-| Sustained trace rate | 1.0 record per cycle | 1.0 | 1.0 | same RTL | 17, 18 |
-| Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | same | same RTL | 14, 18 |
-| Size | 46,000 cells | 21,443 after synthesis of version 2 | 21,467 after synthesis | same netlist | 14, 18 |
+| Goal of release 1.3 | 1.2 | Goal | 1.3 | Result |
+|---|---|---|---|---|
+| Base power at the workload (sign-off `power_mw`) | 60.86 mW | at most 59.0 mW | 59.54 mW | missed |
+| Tree power (tree cells by name) | 10.44 mW | at most 9.0 mW | 9.48 mW | missed |
+| Skew at ss outside the capture band, `clk_core`, `clk_cfg` | 0.510, 0.454 ns | at most 0.40 ns | 0.448, 0.673 ns | missed |
+| Capture band against its clock's mean at ss | at the mean | stated, measured | -0.185 ns (aim 0.25 ns early) | measured |
+| Mean insertion delay at ss, `clk_core`, `clk_cfg` | 2.643, 2.596 ns | at most 2.9 ns | 2.776, 2.719 ns | met |
+| The two trees' means at ss, tt, ff | within 0.06 ns | within 0.1 ns | 0.056, 0.040, 0.018 ns | met |
+| Hold buffers | 514 | at most 350 | 481 | missed |
+| Instances touched by the 83.2 MHz ECO | 0 | at most 3% | 0 of 28,707 | met |
 
-The clock tree targets of release 1.1 that were missed (buffers at most 450, tree power at most
-6.5 mW, skew no worse than 0.315 ns, mean insertion delay at most 2.5 ns, hold buffers at most
-270) are listed with their best figures and causes in runs/, records 10 and 14. The metal
-revision keeps that tree.
+The missed goals, with their best figures and causes (runs/, records 21 and 22): the tree power
+is bounded by the balancing aim, which the insertion delay goal holds, and by the register clock
+pins' 1.745 mW; the best build reached 9.24 mW and 59.32 mW with 0.05 ns more skew. The skew of
+`clk_core` met the goal (0.398 ns) in a build that drew 0.35 mW more; `clk_cfg`'s skew comes
+from the register banks' gated leaves, which arrive last behind their clock gates. 146 of the
+hold buffers end at the event counters, on paths from `clk_cfg` bank registers through one gate
+where the check between the clocks carries 0.15 ns of uncertainty. Nineteen builds tried
+leaf size, balancing aim, band structure, clock delay buffers and stage slew (record 21).
+
+| Target | Limit | 1.3 base | 1.3 ECO | 1.3 metal ECO | 1.2 base, ECO, metal ECO | Runs |
+|---|---|---|---|---|---|---|
+| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO | 12.5, 25 ns | 12.02, 24.04 ns | 12.02, 24.04 ns | same | 22, 23 |
+| Setup at ss_100C_1v60 with OCV | slack >= 0 | +1.290 ns, TNS 0 | +0.899 ns, TNS 0 | +0.901 ns, TNS 0 | +2.014, +1.846, +1.846 ns | 22, 23 |
+| Hold at ss, at ff | slack >= 0 | +0.333, +0.049 ns | +0.333, +0.049 ns | +0.333, +0.050 ns | +0.264, +0.052 ns; metal +0.266, +0.052 ns | 22, 23 |
+| Cells added, removed, resized or moved | 0 for the metal ECO; at most 3% for the timing ECO | | 0 of 28,707 | 0, 0, 0, 0; 62 nets rerouted | 0 of 28,758; metal 58 nets | 22, 23 |
+| Layers below `mcon` against the 83.2 MHz revision | equal | | | equal (25 layers) | equal | 22, 23 |
+| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | 45.7% placed, 45.8% routed | same | same cells | 46.0% routed | 22 |
+| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | same | 22 |
+| Static IR drop per rail | 3% | 0.070% (1.27 mV) | 0.073% (1.31 mV) | 0.073% (1.31 mV) | 0.073%, 0.076%, 0.076% | 22, 23 |
+| Power, full-rate workload | none | 59.54 mW | 61.11 mW | 61.12 mW | 60.86, 62.49, 62.49 mW | 22, 23 |
+| Decap, spare cells | none | 1,400.0 pF; 94 clusters of 9 cells | same | 23 of 752 spares in use | same | 22 |
+| DRC, LVS, antennas | clean | clean (DRC 1,730 s, LVS 991 s) | clean (1,764 s, 1,041 s) | clean (1,815 s, 1,111 s) | clean | 22, 23 |
+| Sustained trace rate | 1.0 record per cycle | 1.0 | same RTL | 1.0 | 1.0 | 22 |
+| Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | same RTL | same | same | 14, 18 |
+| Size | 46,000 cells | 21,467 after synthesis | same netlist | 21,443 after synthesis of version 2 | same | 22 |
 
 Mutant draws: on version 1 the default draw and draw 2 catch 30 of 30 mutants and 20 of 20
 control mutants, and draw 3 catches 30 of 30 and 19 of 20; version 2 gives the same counts in
 each draw. The survivor is explained in `doc/verification.rst`.
 
-<img src="runs/14-routed.png" alt="routed layout of release 1.1" height="400"> <img src="runs/18-metal-change.png" alt="the nets of the metal change" height="400">
+<img src="runs/22-routed.png" alt="routed layout of release 1.3" height="400"> <img src="runs/18-metal-change.png" alt="the nets of the metal change" height="400">
 
 ## Using it
 
@@ -81,7 +99,7 @@ flow scripts' platforms.
 | `make eco-trial`, `make eco-trial-dense` | One ECO round on the base with the hold margin raised to 0.15 ns, and the same with decap in every plain site, which must clear decap under its new cells |
 
 `build/` holds every result and is never committed. Stages redo only when their inputs'
-content changes. A whole `make release` from a clean checkout took 103 minutes (run 19), most
+content changes. A whole `make release` from a clean checkout took about 109 minutes (run 23), most
 of it in the three DRC runs.
 
 ## Documents
@@ -104,5 +122,7 @@ netlists with a broken-netlist trial of the spare exemption, the four-state rese
 ECO's count of touched instances and comparison of macros and supply wiring with the base,
 two trial ECO rounds at a raised hold margin, the second with decap in every plain site, the
 equivalence proof of the routed base netlist from a reset (`make equivalence-routed`), and for
-the metal revision the start digest, the mask comparison, the checks with its spares in use and
-the proof of its routed netlist against the version-2 RTL, each seen to fail on a broken input.
+the metal revision the start digest, the connection table generated from its description, the
+mask comparison, the checks with its spares in use and the proof of its routed netlist against the
+version-2 RTL, the synthesized netlist against release 1.1's digest, the layouts against this
+stepping's digests, and the base's power by class, each seen to fail on a broken input.
