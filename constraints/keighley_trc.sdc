@@ -26,10 +26,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Set the clock uncertainty
-# Setup uncertainty is 3% of the 80 MHz periods, and the faster ECO clock keeps these figures.
+# Setup uncertainty is 3% of the 80 MHz periods by default, and the 83.2 MHz revisions keep these figures as
+# their limits require. A speed grade gives 3% of its own periods (keighley-trc plan, Release 1.4).
 if {$sdc_mode eq "func"} {
     set sdc_core_setup 0.375
+    if {[info exists ::CLK_CORE_SETUP_UNCERTAINTY]} {
+        set sdc_core_setup $::CLK_CORE_SETUP_UNCERTAINTY
+    } elseif {[info exists ::env(CLK_CORE_SETUP_UNCERTAINTY)]} {
+        set sdc_core_setup $::env(CLK_CORE_SETUP_UNCERTAINTY)
+    }
     set sdc_cfg_setup 0.75
+    if {[info exists ::CLK_CFG_SETUP_UNCERTAINTY]} {
+        set sdc_cfg_setup $::CLK_CFG_SETUP_UNCERTAINTY
+    } elseif {[info exists ::env(CLK_CFG_SETUP_UNCERTAINTY)]} {
+        set sdc_cfg_setup $::env(CLK_CFG_SETUP_UNCERTAINTY)
+    }
 } else {
     set sdc_core_setup [expr {0.03 * $sdc_core_clock_period}]
     set sdc_cfg_setup [expr {0.03 * $sdc_cfg_clock_period}]
