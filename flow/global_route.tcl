@@ -40,9 +40,15 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Find the cells from each net that the metal revision taps back to its synthesized driver
 # The metal stage cannot resize a cell, so these keep the sizes that the repairs gave them.
+# A speed grade reads no metal description, whose names belong to the 80 MHz netlist (keighley-trc plan,
+# Release 1.4), and so protects no cell.
 proc tapped_drivers {description} {
     set block [ord::get_db_block]
     set cells {}
+    if {$description eq ""} {
+        stage_banner "global route: no metal description read"
+        return $cells
+    }
     foreach line [split [read [open $description]] "\n"] {
         if {[string match #* [string trim $line]] || [llength $line] != 3} continue
         set net_text [lindex $line 2]

@@ -236,3 +236,9 @@ set decap_bin 50.0
 set decap_free_share 0.4
 set decap_clock_reach 10.0
 set decap_prefix decap_
+
+# A speed grade's own settings, read last so that they take the place of the ones above
+# (keighley-trc plan, Release 1.4)
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
+}

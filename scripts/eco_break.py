@@ -63,7 +63,24 @@ def move_cell(text):
     return text, f"cell {match.group(2)} is moved east by one site ({site} DEF units)"
 
 
-FAULTS = {"sram": move_sram, "resize": resize_cells, "strap": move_strap, "cell": move_cell}
+def move_pin(text):
+    """Move the first signal pin along its edge by one 0.46 um track"""
+    section = text.find("\nPINS ")
+    pin = re.compile(r"\n    - (\S+) \+ NET \S+ \+ DIRECTION (?:INPUT|OUTPUT)[^;]*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", re.S)
+    match = pin.search(text, section) if section >= 0 else None
+    if not match:
+        sys.exit("eco_break: no placed signal pin found")
+    name, x, y = match.group(1), int(match.group(2)), int(match.group(3))
+    # A pin near the west edge moves north, any other one east
+    if x < 5000:
+        start, end, value = match.start(3), match.end(3), y + 460
+    else:
+        start, end, value = match.start(2), match.end(2), x + 460
+    text = text[:start] + str(value) + text[end:]
+    return text, f"pin {name} is moved along its edge by one track (460 DEF units)"
+
+
+FAULTS = {"sram": move_sram, "pin": move_pin, "resize": resize_cells, "strap": move_strap, "cell": move_cell}
 
 
 def main():
