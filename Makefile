@@ -269,6 +269,14 @@ build/equivalence_routed/report.json: build/equivalence_routed/stamp
 	echo "$$EQUIVALENCE_ROUTED_JOB" > build/equivalence_routed/job.yaml
 	$(call run_stage,equivalence,(cd $$(realpath build/equivalence_routed) && $(PROVE) job.yaml))
 
+# Report setup slack by path group with the worst 20 paths of each, at placement (ideal clocks), after the
+# tree or on the global routes: PATH_STAGE is place, cts or grt
+PATH_STAGE ?= place
+.PHONY: path-groups
+path-groups: build/$(PATH_STAGE)/$(DESIGN).odb scripts/path_groups.tcl
+	@set -o pipefail; PATH_DB=$< PATH_STAGE=$(PATH_STAGE) PATH_REPORT=build/$(PATH_STAGE)/reports/path_groups.txt \
+		$(PNR) scripts/path_groups.tcl | grep "^paths:"
+
 # Judge the constraints and taps before routing by sign-off
 early: build/place/$(DESIGN).def
 	signoff run $(SIGNOFF_CONFIG) --early $<
@@ -347,7 +355,8 @@ timing-compare: build/route/$(DESIGN).def scripts/timing_compare.py scripts/timi
 		--signoff build/signoff/$(DESIGN) --out build/timing_compare
 
 # Build the three revisions to GDS and their views from a clean checkout, run the project's own checks,
-# sign each revision off, and gather the hand-off views of all three
+# sign each revision off, and gather the hand-off views of all three; then build, check, sign off and hand
+# off the 100 MHz speed grade, whose miss stands in signoff/pending and stops none of the three
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-routed check-floorplan-broken clock-report scan-shift scan-check-broken \
@@ -366,13 +375,20 @@ signoff: gds views eco metal-eco $(OWN_CHECKS) $(METAL_CHECKS)
 	if [ $$status -ne 0 ]; then echo "signoff: a revision failed sign-off"; exit 1; fi
 	$(MAKE) power-breakdown power-breakdown-broken
 	$(MAKE) handoff
+	$(MAKE) grade-checks
+	$(MAKE) grade-signoff
+	$(MAKE) grade-power-breakdown
+	$(MAKE) grade-handoff
 
-# Sign the three revisions off and write their main figures to runs/signoff.csv, to be committed
-record: gds views eco metal-eco
+# Sign the three revisions and the speed grade off and write their main figures to runs/signoff.csv, to be
+# committed
+record: gds views eco metal-eco grade
 	signoff run $(SIGNOFF_CONFIG) --record
 	signoff run $(ECO_SIGNOFF_CONFIG) --record
 	signoff run $(METAL_SIGNOFF_CONFIG) --record
 	$(MAKE) power-breakdown power-breakdown-broken
+	$(MAKE) grade-record
+	$(MAKE) grade-power-breakdown
 
 # Break the base's power at the workload down by class from sign-off's instance table, and see the sum
 # check fail on a table without one unit's instances
@@ -394,18 +410,19 @@ power-breakdown-broken: scripts/power_breakdown.py
 	@grep "FAIL the classes sum" build/power/broken.log || { cat build/power/broken.log; exit 1; }
 	@echo "power-breakdown-broken: the table without the u_buffer instances fails, as it must"
 
-# Sign the three revisions off with the release bars, under which nothing may be pending
+# Sign the three revisions off with the release bars, under which nothing may be pending, and the speed
+# grade with them only when nothing of it is pending
 release:
 	$(MAKE) signoff SIGNOFF_FLAGS=--release
 
 # Everything that continuous integration runs
-ci: test ci-flow
+ci: test ci-flow grade-early
 
 # Remove the flow's results
 clean-flow:
 	rm -rf build/lib build/synth build/floorplan build/scan build/place build/stitch build/cts build/grt build/route \
 		build/gds build/views build/check build/equivalence build/equivalence_routed build/eco build/handoff \
-		build/eco_trial build/eco_dense build/metal_eco
+		build/eco_trial build/eco_dense build/metal_eco build/100mhz
 
 # Take the routed database to 83.2 MHz by timing ECO rounds, then write its GDS and views
 ECO_SETTING = $(shell awk '$$1 == "set" && $$2 == "$(1)" {print $$3}' eco/settings.tcl)
@@ -889,11 +906,11 @@ used-spares-broken: build/route/$(DESIGN).def build/route/$(DESIGN).v build/stit
 # It reads no metal description and keeps its best routed database when it misses timing.
 GRADE := 100mhz
 GRADE_NAME := $(DESIGN)_$(GRADE)
-GRADE_DIR := build/$(GRADE)
+GRADE_DIR ?= build/$(GRADE)
 GRADE_WORK := $(GRADE_DIR)/work
 GRADE_DESIGN := design_$(GRADE).json
 GRADE_CONFIG := signoff/$(GRADE_NAME).toml
-GRADE_FILE := grade/$(GRADE)/settings.tcl
+GRADE_FILE ?= grade/$(GRADE)/settings.tcl
 GRADE_SETTING = $(shell awk '$$1 == "set" && $$2 == "$(1)" {print $$3}' $(GRADE_FILE))
 GRADE_LINKS := Makefile flow scripts eco tools constraints rtl model tb signoff grade design_metal_eco.json
 GRADE_SIGNOFF := build/signoff/$(GRADE_NAME)
@@ -903,7 +920,7 @@ GRADE_MAKE = cd $(GRADE_WORK) && CLK_CORE_PERIOD=$(call GRADE_SETTING,grade_core
 	$(MAKE) --no-print-directory GRADE_SETTINGS=$(GRADE_FILE) FLOW_METAL_DESCRIPTION= KEEP_MISSED=1 \
 	BASE_CORE_PERIOD=$(call GRADE_SETTING,grade_core_period) POWER_RUN=../../signoff/$(GRADE_NAME)
 
-.PHONY: grade-work grade grade-synth grade-place grade-checks grade-compare grade-compare-broken grade-early \
+.PHONY: grade-work grade grade-synth grade-place grade-path-groups grade-checks grade-compare grade-compare-broken grade-early \
 	grade-signoff grade-record grade-handoff grade-power-breakdown
 
 # Lay out the workspace: links to the project's files, the grade's design file, and its build folder, by
@@ -919,6 +936,9 @@ grade-synth: grade-work
 
 grade-place: grade-work
 	$(GRADE_MAKE) place
+
+grade-path-groups: grade-work
+	$(GRADE_MAKE) path-groups PATH_STAGE=$(PATH_STAGE)
 
 # Build the grade to GDS and its views
 grade: grade-work
@@ -946,7 +966,7 @@ grade-compare-broken: build/route/$(DESIGN).def grade scripts/grade_compare.py s
 
 # Judge the grade's constraints on its synthesized netlist
 grade-early: grade-synth
-	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/synth/$(DESIGN).v
+	signoff run $(GRADE_CONFIG) --early $(GRADE_DIR)/synth/$(DESIGN).v --out $(GRADE_SIGNOFF)_early
 
 # Sign the grade off. Under the release bars only when signoff/pending lists nothing of the grade; a grade
 # with pending rows is signed off without them, and says so.

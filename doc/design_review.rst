@@ -11,8 +11,9 @@ were reviewed in the same way. Rows U1 to U7 are the findings on release 1.0 beh
 and on its first build, and rows V1 to V12 come from the review of the plan's Clock trees,
 Decoupling cells and Spare cells sections, held before the first run of the 1.1 flow by
 reviewers given only the requirements and the plan. Rows K1 to K5 come from the review of the
-plan's section Release 1.2, held before its first run in the same way, and rows L1 to L9 from
-the review of the plan's section Release 1.3, held before its first build.
+plan's section Release 1.2, held before its first run in the same way, rows L1 to L9 from
+the review of the plan's section Release 1.3, held before its first build, and rows M1 to M7
+from the review of the plan's section Release 1.4, held before its trial.
 
 .. list-table::
    :header-rows: 1
@@ -441,3 +442,66 @@ the review of the plan's section Release 1.3, held before its first build.
      - Insertion delay at every corner and the spread are measured and given in *keighley-trc
        integration*.
      - ``make clock-report`` (runs/, record 22)
+   * - M1
+     - An open grade was to go on with the release, but the routing stage stops below its
+       global-route slack floor (-0.10 ns) and the repair rounds exit on a miss before copying
+       their result, so a grade 0.2 ns short has no DEF, GDS or views; ``make signoff`` then
+       stops at the grade's prerequisites, and ``make release`` fails before the other levels'
+       hand-off.
+     - Serious
+     - The grade has its own make targets and build folder (``build/100mhz``). Its settings
+       set no routing slack floor and its repair rounds keep their result on a miss
+       (``KEEP_MISSED``). ``make signoff`` signs off and hands off the three released levels
+       before it builds, checks and signs off the grade. A miss stands in
+       ``signoff/pending`` (SIGNOFF OPEN), and ``make release`` puts the grade under the
+       release bars only when no row of it is pending.
+     - ``make release`` from a clean checkout, with the grade passing or listed (runs/,
+       record 26)
+   * - M2
+     - The constraints fixed setup uncertainty at 0.375 and 0.75 ns for any period: the grade
+       would get 3.75%, 75 to 150 ps short on every figure of the 10 ns table; at 3% of any
+       period the two 83.2 MHz levels would get 0.3606 and 0.7212 ns, below their locked
+       figures, and no digest would notice (the metal revision's DEF had none).
+     - Serious
+     - Setup uncertainty comes from ``CLK_CORE_SETUP_UNCERTAINTY`` and
+       ``CLK_CFG_SETUP_UNCERTAINTY``, which default to 0.375 and 0.75 ns; only the grade's
+       configuration and settings set 0.30 and 0.60 ns. The metal revision's routed DEF and
+       the version-2 netlist have digests (``runs/release-1.3-metal.sha256``).
+     - Sign-off's sdc and constrained checks on all four levels; ``make
+       metal-release-digest-check`` and ``metal-release-digest-broken`` (fails on one moved
+       cell and on one resized gate) (runs/, records 24 and 25)
+   * - M3
+     - Global route reads version 2's metal description to raise and protect the drivers
+       that version 2 taps; its rows name gates by the 80 MHz synthesis numbering, which in
+       the grade's own synthesis name other gates or none.
+     - Serious
+     - The grade's settings set ``metal_description`` empty, and its make run leaves the
+       description out of the global route's inputs; its spare clusters stay spare capacity.
+     - The grade's global-route log ("no metal description read"); the base's layout digest
+       unchanged (runs/, records 24 and 25)
+   * - M4
+     - The draft read release 1.2's +2.014 ns as an internal path; it was the ``core_obs``
+       input path, so the internal and cross-clock paths are about 0.1 ns short at 10 ns, not
+       0.4 ns.
+     - Minor
+     - Estimate corrected in the plan; the trial gives each path group's slack at placement.
+     - Trial record (runs/, record 24)
+   * - M5
+     - Paths between the clocks lose 2.35 ns at 10 ns against 2.425 ns for internal paths,
+       not more.
+     - Minor
+     - Text corrected.
+     - None needed
+   * - M6
+     - The SRAM read row left out the setup uncertainty that the other rows subtract.
+     - Minor
+     - Row corrected (5.0 - 0.30 ns less the macro).
+     - Sign-off's slack check on the grade (runs/, record 25)
+   * - M7
+     - "Halt latency at most 5 cycles" is loose: the locked model is cycle-accurate, so any
+       added trigger stage fails the bench.
+     - Minor
+     - The plan states that the latency stays at 4 cycles (3 through ``xtrig_in``). The grade
+       closed with no RTL change, so it runs the frozen RTL.
+     - The locked bench on the grade's RTL, in the grade's sign-off (bench and gatesim
+       checks) (runs/, record 25)

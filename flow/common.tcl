@@ -198,13 +198,21 @@ proc congestion_overflow {file} {
 
 # Resize the balance buffers at the clock roots while that brings the mean arrivals of the two trees
 # closer at the slow corner, with the parasitics that are loaded now
+# A balance buffer that drives only the next one is no later at a smaller size, so it may also take the
+# clock delay buffers of clock_balance_delay_buffers.
 proc resize_balance_buffers {stage} {
     set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
     stage_banner [format "%s: clk_core arrives %.3f ns after clk_cfg at the slow corner" $stage $gap]
     foreach buffer [get_cells clk_*_balance*] {
         set best_cell [get_property $buffer ref_name]
         unset_dont_touch $buffer
-        foreach cell $::clock_balance_buffers {
+        set masters $::clock_balance_buffers
+        set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] \
+            -filter "direction == input"]
+        if {[llength $loads] == 1 && [string match clk_*_balance* [get_full_name [get_cells -of_objects $loads]]]} {
+            set masters [concat $masters $::clock_balance_delay_buffers]
+        }
+        foreach cell $masters {
             replace_cell $buffer $cell
             set trial_gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
             if {abs($trial_gap) < abs($gap)} {

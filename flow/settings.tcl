@@ -191,6 +191,8 @@ set clock_gate_gap 3.0
 # Bank clock gates and their copies stand in for twig buffers, so they start at the strongest size
 set clock_bank_gate sky130_fd_sc_hd__sdlclkp_4
 set clock_balance_buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+# Clock delay buffers that a balance buffer driving only the next one may also take (none for the base)
+set clock_balance_delay_buffers {}
 set clock_balance_stages 12
 # A balance buffer must bring the trees at least this much closer, in ns, or the balancing stops
 set clock_balance_step 0.01

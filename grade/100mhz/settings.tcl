@@ -16,3 +16,24 @@ set metal_description {}
 # 80 MHz block's slack (keighley-trc plan, Release 1.3), to which 0.1 ns is added for the difference
 # between the router's parasitics and sign-off's
 set recovery_slack_floor 0.25
+
+# Clock trees built for skew at 10 ns (runs/, record 24, build 8). Release 1.3's trees at 10 ns gave
+# 197 ps of clock pin slew at tt on 48 clk_cfg registers (sign-off's limit is 150 ps): the wide banks'
+# leaves of up to 20 registers over 260 um sat behind bank gates that each drove three leaves from
+# branches of up to 0.42 ns of slew. Leaves behind a gate now take at most 10 registers within 150 um, a
+# gate drives at most 2 of them, and no tree pin may pass 0.30 ns at ss below the largest size.
+set clock_gated_leaf_limit 10
+set clock_gated_leaf_span 150.0
+set clock_gate_leaves 2
+set clock_stage_slew 0.30
+# Trunks drawn 80% of the way to the root at the west edge drove up to 3 mm of wire to the SRAM column
+# at 0.9 ns of slew; drawn 40% of the way, the routed setup slack rose from +0.085 to +0.343 ns
+set clock_trunk_pull 0.4
+# After routing, clk_core arrived 0.16 to 0.34 ns after clk_cfg, and a lightly loaded balance buffer
+# is no later at a smaller size, so the first balance buffer at the clk_cfg root may take clock delay
+# buffers; the two trees' means then lie within 0.06 ns at every corner
+set clock_balance_delay_buffers {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1}
+
+# A recorded miss still needs the routed database, GDS and views (keighley-trc plan, Release 1.4), so
+# no setup or hold slack on the global routes holds detailed routing back
+set route_slack_floor -1000.0
