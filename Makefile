@@ -270,12 +270,13 @@ build/equivalence_routed/report.json: build/equivalence_routed/stamp
 	$(call run_stage,equivalence,(cd $$(realpath build/equivalence_routed) && $(PROVE) job.yaml))
 
 # Report setup slack by path group with the worst 20 paths of each, at placement (ideal clocks), after the
-# tree or on the global routes: PATH_STAGE is place, cts or grt
+# tree, on the global routes or on the routed block's extraction: PATH_STAGE is place, cts, grt or route
 PATH_STAGE ?= place
 .PHONY: path-groups
 path-groups: build/$(PATH_STAGE)/$(DESIGN).odb scripts/path_groups.tcl
+	@mkdir -p build/$(PATH_STAGE)/reports
 	@set -o pipefail; PATH_DB=$< PATH_STAGE=$(PATH_STAGE) PATH_REPORT=build/$(PATH_STAGE)/reports/path_groups.txt \
-		$(PNR) scripts/path_groups.tcl | grep "^paths:"
+		PATH_SPEF=build/views/$(DESIGN)_slow.spef $(PNR) scripts/path_groups.tcl | grep "^paths:"
 
 # Judge the constraints and taps before routing by sign-off
 early: build/place/$(DESIGN).def
@@ -929,7 +930,7 @@ grade-work:
 	@mkdir -p $(GRADE_WORK)
 	@for name in $(GRADE_LINKS); do ln -sfn $(CURDIR)/$$name $(GRADE_WORK)/$$name; done
 	@ln -sfn $(CURDIR)/$(GRADE_DESIGN) $(GRADE_WORK)/design.json
-	@ln -sfn $(realpath $(GRADE_DIR)) $(GRADE_WORK)/build
+	@ln -sfn "$$(realpath $(GRADE_DIR))" $(GRADE_WORK)/build
 
 grade-synth: grade-work
 	$(GRADE_MAKE) synth

@@ -1,6 +1,7 @@
 # keighley-trc: setup slack by path group at the slow corner, with the worst paths of each group
 # PATH_DB names the database, PATH_STAGE is place (ideal clocks, placement wires), cts (propagated clocks,
-# placement wires) or grt (propagated clocks, global routes), PATH_REPORT the report file, PATH_COUNT the
+# placement wires), grt (propagated clocks, global routes) or route (propagated clocks, the slow corner's
+# extracted parasitics in PATH_SPEF), PATH_REPORT the report file, PATH_COUNT the
 # paths read (at most one an endpoint), and PATH_MODE func or shift.
 
 source flow/settings.tcl
@@ -16,7 +17,9 @@ read_constraints
 if {$mode eq "func"} { free_scan_enable }
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {$stage eq "grt"} {
+if {$stage eq "route"} {
+    read_spef $::env(PATH_SPEF)
+} elseif {$stage eq "grt"} {
     foreach {layers adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layers $adjustment
     }
