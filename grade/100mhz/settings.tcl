@@ -17,7 +17,7 @@ set metal_description {}
 # between the router's parasitics and sign-off's
 set recovery_slack_floor 0.25
 
-# Clock trees built for skew at 10 ns (runs/, record 24, build 8). Release 1.3's trees at 10 ns gave
+# Clock trees built for skew at 10 ns (runs/, record 24, build 7). Release 1.3's trees at 10 ns gave
 # 197 ps of clock pin slew at tt on 48 clk_cfg registers (sign-off's limit is 150 ps): the wide banks'
 # leaves of up to 20 registers over 260 um sat behind bank gates that each drove three leaves from
 # branches of up to 0.42 ns of slew. Leaves behind a gate now take at most 10 registers within 150 um, a
@@ -26,9 +26,10 @@ set clock_gated_leaf_limit 10
 set clock_gated_leaf_span 150.0
 set clock_gate_leaves 2
 set clock_stage_slew 0.30
-# Trunks drawn 80% of the way to the root at the west edge drove up to 3 mm of wire to the SRAM column
-# at 0.9 ns of slew; drawn 40% of the way, the routed setup slack rose from +0.085 to +0.343 ns
-set clock_trunk_pull 0.4
+# The trunks stay drawn 80% of the way to the root. Drawn 40% or 60% of the way, the routed setup slack
+# rose from +0.08 to +0.31 ns, but the trees came 0.3 to 0.4 ns later than the balancing aim, every tree
+# cell was raised toward it, and power at the workload rose to 78.1 to 78.7 mW, over the grade's 78.0 mW
+# (runs/, record 24, builds 8 to 10).
 # After routing, clk_core arrived 0.16 to 0.34 ns after clk_cfg, and a lightly loaded balance buffer
 # is no later at a smaller size, so the first balance buffer at the clk_cfg root may take clock delay
 # buffers; the two trees' means then lie within 0.06 ns at every corner
