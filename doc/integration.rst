@@ -340,6 +340,84 @@ metal-eco-check`` compare with the base.
      - workload at 12.02 ns
      - workload at 12.02 ns
 
+The 100 MHz speed grade
+-----------------------
+
+Release 1.4 adds a fourth level, ``keighley_trc_100mhz``, for a chip that runs ``clk_core`` at
+100 MHz (10 ns) and ``clk_cfg`` at 50 MHz (20 ns). It is a full-layer design of its own,
+implemented from synthesis up at 10 ns, with the 80 MHz block's outline, pins (side, order,
+layer and place), macros, power grid and block supply pins, so it drops into the same slot of
+the chip: ``make grade-compare`` holds them equal to the base's routed DEF. Its function is
+version 1, the same RTL as the 80 MHz block, and its scan chains follow the same plan (16
+chains by clock, at most 500 flops), traced again on its own netlist. Its hand-off views are in
+``build/handoff/100mhz`` after ``make handoff``.
+
+The grade's trees are built for skew at 10 ns, so its insertion delay differs from the base's
+(``make grade-checks``, clock report on the extracted routed grade, runs/, record 25):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` min to max (ns)
+     - ``clk_core`` capture band (ns)
+     - ``clk_cfg`` min to max (ns)
+     - SRAM clock pins (ns)
+   * - ss_100C_1v60, max RC
+     - 2.615 to 3.316 (mean 2.805)
+     - 2.523 to 2.719 (mean 2.611)
+     - 2.523 to 3.259 (mean 2.845)
+     - 2.372 to 2.934
+   * - tt_025C_1v80, nominal RC
+     - 1.452 to 1.854 (mean 1.546)
+     - 1.389 to 1.490 (mean 1.433)
+     - 1.367 to 1.827 (mean 1.540)
+     - 1.276 to 1.609
+   * - ff_n40C_1v95, min RC
+     - 0.949 to 1.200 (mean 1.008)
+     - 0.907 to 0.973 (mean 0.936)
+     - 0.902 to 1.209 (mean 1.011)
+     - 0.816 to 1.028
+
+The ``clk_core`` means include the capture band. The means of the two trees lie within
+0.04 ns of each other at every corner (``clk_core`` earlier by 0.040 ns at ss, later by
+0.006 ns at tt, earlier by 0.003 ns at ff). The mean moves by 1.797 ns (``clk_core``) and
+1.834 ns (``clk_cfg``) from ss to ff, against 1.775 and 1.737 ns in the 80 MHz block. The
+largest clock pin slew is 0.210 ns at ss and 0.132 ns at tt. The arc from ``clk_core`` to
+``core_halt`` in the grade's slow view gives a rise delay of 3.929 ns at a clock slew of 0 ns
+and the smallest load (3.580 ns in the 80 MHz block).
+
+Port budgets at 100 MHz, counted from the mean clock arrival at the grade's registers as in the
+80 MHz block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside, share of the period
+     - At 10 and 20 ns
+   * - ``core_obs``, ``core_halt``, ``core_trig``
+     - 65% of ``clk_core``
+     - 6.5 ns
+   * - ``s_axi_*``
+     - 40% of ``clk_cfg``
+     - 8.0 ns
+   * - ``irq``, ``xtrig_in``, ``xtrig_out``
+     - 45% of ``clk_cfg``
+     - 9.0 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - 40% of ``clk_core``
+     - 4.0 ns
+   * - All ports in ``shift``
+     - 40% of 50 ns
+     - 20 ns
+
+Setup uncertainty inside the grade is 3% of its periods (0.30 and 0.60 ns), hold uncertainty
+50 ps, and paths between the clocks carry the same 100 ps between the clock ports, which the
+chip's tree must hold. Each SRAM is taken at 3.125 mW for the grade's IR analysis. The
+grade has no metal revision: its spare clusters are spare capacity, and version 2's metal
+change belongs to the 80 MHz netlist.
+
 Open items
 ----------
 

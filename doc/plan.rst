@@ -1150,3 +1150,177 @@ Rebuilt levels
   netlist-digest-check`` holds the synthesized netlist to release 1.1's byte for byte
   (``runs/release-1.1-netlist.sha256``, written by ``make netlist-digest`` from a checkout of
   release 1.1). Releases 1.1 and 1.2 stay buildable from their own commits.
+
+Release 1.4: a 100 MHz speed grade
+----------------------------------
+
+The next instrument's converter runs at 25 MS/s, so its chip needs the trace unit with
+``clk_core`` at 100 MHz (10 ns) and ``clk_cfg`` at 50 MHz (20 ns). Release 1.4 adds that speed
+grade as a fourth level, ``keighley_trc_100mhz``, implemented from synthesis up at 10 ns. It
+drops into the same slot of the chip as the 80 MHz block, and the three released levels stay
+exactly as release 1.3 built them.
+
+What stays
+  The outline (1,529.96 x 3,835.20 um), every pin with its side, order, layer and place, the
+  macros' places and orientation, the power grid and its block pins, the decap plan (1,400 pF),
+  the spare clusters' plan, the scan architecture (16 chains by clock, at most 500 flops), and
+  every margin: setup uncertainty at 3% of each period, 50 ps of hold uncertainty, the 100 ps
+  between the clock ports, 5% OCV with twice that on the SRAMs' own delays, the flow's 0.05 ns
+  hold margin, the clock pin slew limits, and port budgets counted from the mean clock arrival
+  at the registers. ``make grade-compare`` holds the grade's outline, pins, macros and supply
+  wiring to the 80 MHz base's routed DEF, and fails on the grade with one pin moved by a track
+  (``make grade-compare-broken``). The function is version 1: the grade runs the frozen RTL,
+  and the locked bench and model check it without a patch.
+
+What changes
+  Everything that follows from the period. The constraints take each clock's setup uncertainty
+  from ``CLK_CORE_SETUP_UNCERTAINTY`` and ``CLK_CFG_SETUP_UNCERTAINTY``, which default to
+  0.375 and 0.75 ns, the figures that the 83.2 MHz levels keep as their limits require; only the
+  grade's configuration and settings set 0.30 and 0.60 ns (review M2). Synthesis, placement,
+  the trees, repair and routing run at 10 ns; each SRAM is taken at 3.125 mW for the IR
+  analysis (2.5 mW at 80 MHz, scaled by the access rate), and the power workload runs at
+  10 ns. The grade has its own design file (``design_100mhz.json``), sign-off configuration
+  (``signoff/keighley_trc_100mhz.toml``, which includes its locked limits), settings
+  (``grade/100mhz/settings.tcl``, read last by ``flow/settings.tcl``), make targets
+  (``grade``, ``grade-checks``, ``grade-signoff``, ``grade-handoff`` and more) and build folder
+  (``build/100mhz``). Make runs the project's own Makefile in the workspace
+  ``build/100mhz/work``, whose build folder is the grade's, so every stage script serves both.
+
+No metal description
+  Version 2's description names gates and nets of the 80 MHz netlist, which in the grade's own
+  synthesis name other gates or none, so the grade reads none: its settings leave
+  ``metal_description`` empty and its global route protects no cell (review M3). Its spare
+  clusters stay spare capacity; a metal revision of the grade would need a description
+  resolved against its own netlist.
+
+Budgets at 10 ns
+  Each figure is the time left for the block's logic and wire after the outside delay and the
+  setup uncertainty, before skew and OCV.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Path
+       - At 12.5 ns (ns)
+       - At 10 ns (ns)
+     * - ``core_obs`` pin to capture flop, flop to ``core_halt``, ``core_trig`` (outside 65%)
+       - 4.375 - 0.375 = 4.0
+       - 3.5 - 0.30 = 3.2
+     * - ``clk_core`` register to register
+       - 12.5 - 0.375 = 12.125
+       - 10 - 0.30 = 9.7
+     * - ``clk_core`` to ``clk_cfg`` register, at the coinciding edge
+       - 12.5 - 0.75 - 0.1 = 11.65
+       - 10 - 0.60 - 0.1 = 9.3
+     * - ``clk_cfg`` to ``clk_core`` register
+       - 12.5 - 0.375 - 0.1 = 12.025
+       - 10 - 0.30 - 0.1 = 9.6
+     * - ``clk_cfg`` register to register
+       - 25 - 0.75 = 24.25
+       - 20 - 0.60 = 19.4
+     * - SRAM read data, falling edge to the next rising edge, less the macro
+       - 6.25 - 0.375 = 5.875
+       - 5.0 - 0.30 = 4.7 (review M6)
+     * - ``s_axi_*`` port to or from flop (outside 40%)
+       - 15 - 0.75 = 14.25
+       - 12 - 0.60 = 11.4
+     * - ``irq``, ``xtrig_*`` to or from flop (outside 45%)
+       - 13.75 - 0.75 = 13.0
+       - 11 - 0.60 = 10.4
+     * - Scan ports in ``func`` (outside 40% of the ``clk_core`` period)
+       - 7.5 - 0.375 = 7.125
+       - 6.0 - 0.30 = 5.7
+     * - Scan ports in ``shift`` (outside 40% of 50 ns)
+       - 30 - 1.5 = 28.5
+       - 28.5
+
+  Internal paths lose 2.425 ns from 12.5 ns, and paths between the clocks 2.35 ns (review M5).
+  Release 1.2's worst path at 12.5 ns (+2.014 ns) was the ``core_obs`` input path, and its
+  83.2 MHz revision had +1.846 ns, what the pin budget takes away, so every internal and
+  cross-clock path had about 9.8 ns with its skew; at 10 ns the worst were expected about
+  0.1 ns short (review M4).
+
+Trial
+  Synthesis and placement of the frozen RTL at 10 ns with scan flops, clock gates, OCV and
+  uncertainty in gave 21,485 synthesized cells (5,674 registers, 67 clock gates) and 26,442
+  placed, and no path group short at placement with ideal clocks: the worst were
+  ``clk_core`` to ``clk_core`` at +0.706 ns (the comparators' window compare from the
+  trigger copy, then the packer's shifter) and ``clk_cfg`` to ``clk_core`` at +0.781 ns (from
+  the ``clk_cfg`` window registers to the comparators' hit flops); the pins had +1.73 ns
+  (outputs) and +2.49 ns (``core_obs``), the SRAM read data +2.01 ns (runs/, record 24).
+
+Fixes
+  The layout met 10 ns with release 1.3's flow and trees (build 1 of record 24: +0.248 ns at
+  sign-off), but its trees broke sign-off's clock pin slew at tt (196.6 ps on 48 wide-bank
+  registers) and the project's 0.1 ns between the trees, so the trees were rebuilt for skew and
+  slew at 10 ns, in the grade's settings alone:
+
+  - Leaves behind a bank gate take at most 10 registers within 150 um, a gate drives at most 2
+    of them, and no tree pin may pass 0.30 ns at ss below the largest size: the slow pins sat
+    on a ``clkbuf_16`` leaf of 16 registers over 849 um of wire behind a gate whose input had
+    0.37 to 0.42 ns.
+  - After routing, ``clk_core`` came 0.16 to 0.34 ns after ``clk_cfg``, and the root's balance
+    buffers could not delay ``clk_cfg``, since a lightly loaded buffer is no later at a smaller
+    size. The first balance buffer, which drives only the next one, may now take a clock delay
+    buffer (``clock_balance_delay_buffers``, which the base leaves empty).
+  - The trunks stay drawn 80% of the way from their branches to the root. A trunk near the west
+    edge drives up to 3 mm of wire to the SRAM column at 0.9 ns of slew, and trunks drawn 40% or
+    60% of the way gave 0.23 ns more setup; but their trees came up to 0.4 ns after the balancing
+    aim, every tree cell was raised toward it, and power rose to 78.1 to 78.7 mW, over the goal.
+    The grade keeps +0.08 ns at 76.4 mW instead (runs/, record 24, builds 7 to 10).
+
+  No register group is clocked early or late beyond release 1.3's capture band, which keeps its
+  0.25 ns aim; its measured offset is given below. No path group needed an RTL change, so the
+  grade has no patch, and its halt latency stays at release 1.3's (review M7).
+
+Power recovery
+  The grade runs the recovery above a floor of 0.25 ns at ss on the global routes, derived at
+  10 ns: the grade has no timing ECO to leave room for, the routes and the last hold repair
+  took up to 0.15 ns of the 80 MHz block's slack, and 0.1 ns is added for the difference
+  between the router's parasitics and sign-off's.
+
+Power
+  At release 1.3's energy per cycle (59.54 mW at 80 MHz) the grade would draw 74.4 mW at
+  100 MHz; the goal allows 5% for the larger cells that speed needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the grade
+     - Goal
+   * - Setup at ss with OCV, ``func`` at 10 and 20 ns, and ``shift``
+     - slack at least 0, TNS 0
+   * - Hold at ss and ff, both modes
+     - slack at least 0
+   * - Power at the workload at 10 ns (sign-off ``power_mw``)
+     - at most 78.0 mW
+   * - Static IR drop per rail, macros at 3.125 mW
+     - at most 3%
+   * - Die area; pins, macros, supply wiring
+     - the 80 MHz block's
+   * - Records per cycle; halt latency
+     - 1.0; 4 cycles, 3 through ``xtrig_in``
+   * - Max transition, clock pin slew
+     - 1.5 ns; sign-off's limit (150 ps at tt) and the project's rule at ss
+
+Sign-off, hand-off and release
+  ``make signoff`` signs off and hands off the three released levels first, and then builds,
+  checks, signs off and hands off the grade: the floorplan, pin and scan check, the comparison
+  with the base, the clock report at every corner with clock pin slew, the shift simulation
+  through every chain, the equivalence of the routed netlist with the RTL, and the power
+  breakdown. The grade's flow keeps its best routed database, GDS and views when 10 ns is
+  missed: it routes with no slack floor and its repair rounds keep their result on a miss
+  (review M1). A miss stands in ``signoff/pending`` and gives SIGNOFF OPEN, which stops neither
+  the other levels' sign-off nor their hand-off. ``make release`` puts the grade under the
+  release bars only when no row of it is pending, and otherwise signs it off without them and
+  says so. CI runs the early sign-off check on the grade's synthesized netlist. ``make
+  handoff`` writes its netlist, GDS, LEF, Liberty, SPEF, SDC, and timing and IR reports into
+  ``build/handoff/100mhz``.
+
+Released levels
+  The synthesized netlist keeps release 1.1's digest, the base and 83.2 MHz DEFs release 1.3's,
+  and the metal revision's routed DEF and the synthesized version-2 netlist now have digests
+  too (``runs/release-1.3-metal.sha256``, written by ``make metal-release-digest`` from the
+  build of release 1.3's commit 0b5d341), so that a shared script or constraint that moves any
+  of them is caught. Each digest check is seen to fail once: on a netlist with one gate a size
+  larger, and on a layout with one cell moved by a site.

@@ -260,3 +260,25 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - as run 22
      - die 1,529.96 x 3,835.20 um, 45.8%
+   * - `24 <24-grade-100mhz-closure.rst>`_
+     - 3944482 to 77103b0
+     - 100 MHz speed grade: trial at placement and ten builds of its trees, eight of them
+       routed; sign-off on builds 1 and 8, its power check on builds 7 to 10
+     - +0.706 at placement (ideal clocks); routed +0.079 to +0.343
+     - 0.00
+     - +0.261 to +0.337 (ss), +0.050 to +0.053 (ff), flow
+     - 0 on the eight routed builds
+     - 0 (build 1)
+     - 21,485 synthesized, 26,442 placed; 376 to 538 hold buffers
+     - die 1,529.96 x 3,835.20 um, 45.5% placed
+   * - `25 <25-release-1.4-build.rst>`_
+     - 77103b0 (three levels), 2b777d0 (grade)
+     - release 1.4 build: make record on the four levels; SIGNOFF PASS on each, the grade after
+       its trees were set back to build 7 of record 24
+     - +1.290 (base), +0.899 (ECO), +0.901 (metal ECO), +0.081 (grade)
+     - 0.00
+     - +0.333, +0.290 (ss); +0.049 base and ECO, +0.050 metal ECO, +0.052 grade (ff)
+     - 0
+     - 0
+     - as run 22; grade 21,477 synthesized, 29,476 placed
+     - die 1,529.96 x 3,835.20 um; grade 45.96%

@@ -15,6 +15,22 @@ keighley_trc,setup_slack_ns,1.28996
 keighley_trc,synth_cells,21467
 keighley_trc,timed_endpoints,23729
 keighley_trc,wire_length_um,2.80169e+06
+keighley_trc_100mhz,bench_cycles,260537
+keighley_trc_100mhz,bench_halt_latency_cycles,3
+keighley_trc_100mhz,bench_records_per_cycle,1
+keighley_trc_100mhz,cell_area_um2,311868
+keighley_trc_100mhz,core_area_um2,5.75723e+06
+keighley_trc_100mhz,die_area_um2,5.8677e+06
+keighley_trc_100mhz,excepted_endpoints,5108
+keighley_trc_100mhz,exceptions,8
+keighley_trc_100mhz,hold_slack_ns,0.052329
+keighley_trc_100mhz,max_delays_ns,80
+keighley_trc_100mhz,period_ns,10
+keighley_trc_100mhz,power_mw,76.3859
+keighley_trc_100mhz,setup_slack_ns,0.080988
+keighley_trc_100mhz,synth_cells,21477
+keighley_trc_100mhz,timed_endpoints,23898
+keighley_trc_100mhz,wire_length_um,2.94665e+06
 keighley_trc_eco,bench_cycles,260537
 keighley_trc_eco,bench_halt_latency_cycles,3
 keighley_trc_eco,bench_records_per_cycle,1

@@ -8,7 +8,33 @@ core), encodes each traced bundle as a record with a cycle delta, packs the reco
 macros. Software configures it and reads the buffer back over AXI4-Lite. It is one flat
 sky130hd block, `keighley_trc`, signed off at 80 MHz and, by timing ECO on the routed
 database, at 83.2 MHz, and in a third revision that changes only metal to add a wrap interrupt.
-Release 1.3 rebuilds all three for the next stepping with less power.
+Release 1.3 rebuilds all three for the next stepping with less power, and release 1.4 (open)
+adds a 100 MHz speed grade, `keighley_trc_100mhz`, in the same outline.
+
+## Release 1.4 (open)
+
+Release 1.4 adds a fourth level, the 100 MHz speed grade `keighley_trc_100mhz`: the frozen RTL
+implemented from synthesis up with `clk_core` at 10 ns and `clk_cfg` at 20 ns, with setup
+uncertainty at 3% of those periods, in the 80 MHz block's outline, pins, macros and supply
+wiring, so that it drops into the same slot of a chip. It runs the flow in its own workspace and
+build folder (`build/100mhz`) with `grade/100mhz/settings.tcl`, reads no metal description,
+and has its clock trees built for slew and skew at 10 ns (runs/, record 24). The three released
+levels are unchanged: the netlist keeps release 1.1's digest, the base and 83.2 MHz layouts
+release 1.3's, and the metal layout and version-2 netlist now have digests of their own
+(`runs/release-1.3-metal.sha256`). `make record` (run 25) gave SIGNOFF PASS on all four levels,
+the grade's after its trees were set back to build 7 of record 24, whose power is under the
+goal. `make release` from a clean checkout has not been run yet, so release 1.4 has no commit
+and the current release is 1.3.
+
+| Goal of the 100 MHz grade | Goal | Grade (run 25) | Result |
+|---|---|---|---|
+| Setup at ss with OCV, `func` at 10 and 20 ns, and `shift` | slack >= 0, TNS 0 | +0.081 ns, +20.294 ns, TNS 0 | met |
+| Hold at ss and ff, both modes | slack >= 0 | +0.290 ns, +0.052 ns | met |
+| Power at the workload at 10 ns | at most 78.0 mW | 76.386 mW | met |
+| Static IR drop per rail, macros at 3.125 mW | at most 3% | 0.0925% | met |
+| Die area; pins, macros, supply wiring | the 80 MHz block's | 5,867,703 um2; equal | met |
+| Records per cycle; halt latency | 1.0; 4 cycles, 3 through `xtrig_in` | 1.0; 3 to 4 | met |
+| Max transition; clock pin slew | 1.5 ns; 150 ps at tt and the project's rule at ss | passed; 131.97 ps at tt, 0.210 ns at ss | met |
 
 ## Release 1.3
 
@@ -48,28 +74,28 @@ hold buffers end at the event counters, on paths from `clk_cfg` bank registers t
 where the check between the clocks carries 0.15 ns of uncertainty. Nineteen builds tried
 leaf size, balancing aim, band structure, clock delay buffers and stage slew (record 21).
 
-| Target | Limit | 1.3 base | 1.3 ECO | 1.3 metal ECO | 1.2 base, ECO, metal ECO | Runs |
-|---|---|---|---|---|---|---|
-| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO | 12.5, 25 ns | 12.02, 24.04 ns | 12.02, 24.04 ns | same | 22, 23 |
-| Setup at ss_100C_1v60 with OCV | slack >= 0 | +1.290 ns, TNS 0 | +0.899 ns, TNS 0 | +0.901 ns, TNS 0 | +2.014, +1.846, +1.846 ns | 22, 23 |
-| Hold at ss, at ff | slack >= 0 | +0.333, +0.049 ns | +0.333, +0.049 ns | +0.333, +0.050 ns | +0.264, +0.052 ns; metal +0.266, +0.052 ns | 22, 23 |
-| Cells added, removed, resized or moved | 0 for the metal ECO; at most 3% for the timing ECO | | 0 of 28,707 | 0, 0, 0, 0; 62 nets rerouted | 0 of 28,758; metal 58 nets | 22, 23 |
-| Layers below `mcon` against the 83.2 MHz revision | equal | | | equal (25 layers) | equal | 22, 23 |
-| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | 45.7% placed, 45.8% routed | same | same cells | 46.0% routed | 22 |
-| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | same | 22 |
-| Static IR drop per rail | 3% | 0.070% (1.27 mV) | 0.073% (1.31 mV) | 0.073% (1.31 mV) | 0.073%, 0.076%, 0.076% | 22, 23 |
-| Power, full-rate workload | none | 59.54 mW | 61.11 mW | 61.12 mW | 60.86, 62.49, 62.49 mW | 22, 23 |
-| Decap, spare cells | none | 1,400.0 pF; 94 clusters of 9 cells | same | 23 of 752 spares in use | same | 22 |
-| DRC, LVS, antennas | clean | clean (DRC 1,730 s, LVS 991 s) | clean (1,764 s, 1,041 s) | clean (1,815 s, 1,111 s) | clean | 22, 23 |
-| Sustained trace rate | 1.0 record per cycle | 1.0 | same RTL | 1.0 | 1.0 | 22 |
-| Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | same RTL | same | same | 14, 18 |
-| Size | 46,000 cells | 21,467 after synthesis | same netlist | 21,443 after synthesis of version 2 | same | 22 |
+| Target | Limit | 1.3 base | 1.3 ECO | 1.3 metal ECO | 1.4 100 MHz grade | 1.2 base, ECO, metal ECO | Runs |
+|---|---|---|---|---|---|---|---|
+| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO; 10 and 20 ns for the grade | 12.5, 25 ns | 12.02, 24.04 ns | 12.02, 24.04 ns | 10, 20 ns | same | 22, 23, 25 |
+| Setup at ss_100C_1v60 with OCV | slack >= 0 | +1.290 ns, TNS 0 | +0.899 ns, TNS 0 | +0.901 ns, TNS 0 | +0.081 ns, TNS 0 | +2.014, +1.846, +1.846 ns | 22, 23, 25 |
+| Hold at ss, at ff | slack >= 0 | +0.333, +0.049 ns | +0.333, +0.049 ns | +0.333, +0.050 ns | +0.290, +0.052 ns | +0.264, +0.052 ns; metal +0.266, +0.052 ns | 22, 23, 25 |
+| Cells added, removed, resized or moved | 0 for the metal ECO; at most 3% for the timing ECO | | 0 of 28,707 | 0, 0, 0, 0; 62 nets rerouted | | 0 of 28,758; metal 58 nets | 22, 23 |
+| Layers below `mcon` against the 83.2 MHz revision | equal | | | equal (25 layers) | | equal | 22, 23 |
+| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | 45.7% placed, 45.8% routed | same | same cells | 45.5% placed, 45.96% routed | 46.0% routed | 22, 24, 25 |
+| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | same | same | 22, 25 |
+| Static IR drop per rail | 3% | 0.070% (1.27 mV) | 0.073% (1.31 mV) | 0.073% (1.31 mV) | 0.0925% (1.665 mV), SRAMs at 3.125 mW | 0.073%, 0.076%, 0.076% | 22, 23, 25 |
+| Power, full-rate workload | none; at most 78.0 mW for the grade | 59.54 mW | 61.11 mW | 61.12 mW | 76.39 mW | 60.86, 62.49, 62.49 mW | 22, 23, 25 |
+| Decap, spare cells | none | 1,400.0 pF; 94 clusters of 9 cells | same | 23 of 752 spares in use | 1,400 pF; 94 clusters, none in use | same | 22, 25 |
+| DRC, LVS, antennas | clean | clean (DRC 1,730 s, LVS 991 s) | clean (1,764 s, 1,041 s) | clean (1,815 s, 1,111 s) | clean (2,139 s, 1,192 s) | clean | 22, 23, 25 |
+| Sustained trace rate | 1.0 record per cycle | 1.0 | same RTL | 1.0 | 1.0 | 1.0 | 22, 25 |
+| Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | same RTL | same | same RTL; the bench's 3 to 4 | same | 14, 18, 25 |
+| Size | 46,000 cells | 21,467 after synthesis | same netlist | 21,443 after synthesis of version 2 | 21,477 after synthesis at 10 ns | same | 22, 25 |
 
 Mutant draws: on version 1 the default draw and draw 2 catch 30 of 30 mutants and 20 of 20
 control mutants, and draw 3 catches 30 of 30 and 19 of 20; version 2 gives the same counts in
 each draw. The survivor is explained in `doc/verification.rst`.
 
-<img src="runs/22-routed.png" alt="routed layout of release 1.3" height="400"> <img src="runs/18-metal-change.png" alt="the nets of the metal change" height="400">
+<img src="runs/22-routed.png" alt="routed layout of release 1.3" height="400"> <img src="runs/18-metal-change.png" alt="the nets of the metal change" height="400"> <img src="runs/25-grade-routed.png" alt="routed layout of the 100 MHz grade" height="400">
 
 ## Using it
 
@@ -81,15 +107,18 @@ flow scripts' platforms.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks on the RTL of both versions, with the other two mutant draws of version 2 |
-| `make ci` | `make test`, then synthesis through placement with the floorplan, equivalence and early sign-off checks |
+| `make ci` | `make test`, then synthesis through placement with the floorplan, equivalence and early sign-off checks, and the early sign-off check on the grade's synthesized netlist (CI took 648 s on a clean clone, run 25) |
 | `make place` | Synthesis, floorplan, pins, power grid, scan flop swap and placement into `build/` |
 | `make route`, `make gds`, `make views` | The base to the routed database, its GDS, and its abstract, netlist, SDC, SPEF and Liberty |
 | `make eco` | The timing ECO rounds at 12.02 ns on the routed base, and the ECO's GDS and views |
 | `make metal-table` | The metal change's connection table for this stepping, generated from `eco/metal/description.tsv` by `eco/metal/make_table.py` |
 | `make metal-eco` | Version 2 on the 83.2 MHz layout in metal alone, from that table, with its timing, GDS, views and picture |
-| `make signoff` | The three revisions to GDS and views, the project's own checks, sign-off of each, and `make handoff` |
-| `make record` | Sign-off of the three revisions, writing their figures to `runs/signoff.csv`, to be committed |
-| `make release` | `make signoff` under sign-off's release bars |
+| `make signoff` | The three revisions to GDS and views, the project's own checks, sign-off of each, and `make handoff`; then the 100 MHz grade's build, checks, sign-off and hand-off |
+| `make record` | Sign-off of the three revisions and the grade, writing their figures to `runs/signoff.csv`, to be committed |
+| `make release` | `make signoff` under sign-off's release bars, which take the grade only when nothing of it is pending |
+| `make grade`, `make grade-checks`, `make grade-signoff`, `make grade-handoff` | The 100 MHz grade to GDS and views in `build/100mhz`; its floorplan, pin, scan, clock, shift and equivalence checks and its comparison with the base; its sign-off; its hand-off views in `build/handoff/100mhz` |
+| `make grade-path-groups PATH_STAGE=place` | The grade's setup slack by path group with the worst 20 paths of each (also `cts`, `grt`, `route`) |
+| `make metal-release-digest-check` | The metal layout and the version-2 netlist against release 1.3's digests |
 | `make handoff` | Each revision's netlist, GDS, LEF, Liberty, SPEF, SDC, timing and IR reports into `build/handoff/` |
 | `make metal-eco-check`, `make equivalence-metal` | The metal revision's instances, macros, supply wiring and masks against the 83.2 MHz revision, its floorplan and scan checks, and the proof of its routed netlist against the version-2 RTL |
 | `make power-breakdown` | The base's power at the workload by class, from the instance table of the last sign-off run |
@@ -125,4 +154,8 @@ equivalence proof of the routed base netlist from a reset (`make equivalence-rou
 the metal revision the start digest, the connection table generated from its description, the
 mask comparison, the checks with its spares in use and the proof of its routed netlist against the
 version-2 RTL, the synthesized netlist against release 1.1's digest, the layouts against this
-stepping's digests, and the base's power by class, each seen to fail on a broken input.
+stepping's digests, and the base's power by class, each seen to fail on a broken input. On the 100 MHz grade it runs the floorplan, pin and scan check, the comparison of
+its outline, pins, macros and supply wiring with the base (seen to fail on a moved pin), the
+clock report at every corner, the shift simulation through every chain, the equivalence of its
+routed netlist with the RTL and its power by class; the metal layout and version-2 netlist are
+held to release 1.3's digests (seen to fail on a moved cell and a resized gate).
