@@ -455,9 +455,10 @@ from the review of the plan's section Release 1.4, held before its trial.
        before it builds, checks and signs off the grade. A miss stands in
        ``signoff/pending`` (SIGNOFF OPEN), and ``make release`` puts the grade under the
        release bars only when no row of it is pending.
-     - ``make release`` from a clean checkout, with the grade passing or listed (not run yet:
-       release 1.4 is open); ``make record`` on the four levels, where the grade's power miss
-       of build 8 stopped only the grade (runs/, records 24 and 25)
+     - ``make release`` from a clean checkout of 6213aca: SIGNOFF PASS on the four levels under
+       the release bars, the grade with no pending row (runs/, record 26); ``make record`` on
+       the four levels, where the grade's power miss of build 8 stopped only the grade (runs/,
+       records 24 and 25)
    * - M2
      - The constraints fixed setup uncertainty at 0.375 and 0.75 ns for any period: the grade
        would get 3.75%, 75 to 150 ps short on every figure of the 10 ns table; at 3% of any

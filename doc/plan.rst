@@ -1324,3 +1324,9 @@ Released levels
   build of release 1.3's commit 0b5d341), so that a shared script or constraint that moves any
   of them is caught. Each digest check is seen to fail once: on a netlist with one gate a size
   larger, and on a layout with one cell moved by a site.
+
+Result
+  ``make release`` from a clean checkout of commit 6213aca gave SIGNOFF PASS on the base, the
+  83.2 MHz ECO, the metal ECO and the grade under the release bars, with nothing pending and
+  every digest matching (runs/, record 26). The grade meets each goal of the table above:
+  setup +0.081 ns at ss, hold +0.290 ns at ss and +0.052 ns at ff, 76.386 mW, IR drop 0.0925%.

@@ -282,3 +282,14 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - as run 22; grade 21,477 synthesized, 29,476 placed
      - die 1,529.96 x 3,835.20 um; grade 45.96%
+   * - `26 <26-release-1.4-clean.rst>`_
+     - 6213aca
+     - release 1.4: make release from a clean checkout; SIGNOFF PASS on the four levels under
+       the release bars
+     - +1.290 (base), +0.899 (ECO), +0.901 (metal ECO), +0.081 (grade)
+     - 0.00
+     - +0.333, +0.290 (ss); +0.049 base and ECO, +0.050 metal ECO, +0.052 grade (ff)
+     - 0
+     - 0
+     - as run 25
+     - die 1,529.96 x 3,835.20 um; grade 45.96%

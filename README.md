@@ -8,25 +8,29 @@ core), encodes each traced bundle as a record with a cycle delta, packs the reco
 macros. Software configures it and reads the buffer back over AXI4-Lite. It is one flat
 sky130hd block, `keighley_trc`, signed off at 80 MHz and, by timing ECO on the routed
 database, at 83.2 MHz, and in a third revision that changes only metal to add a wrap interrupt.
-Release 1.3 rebuilds all three for the next stepping with less power, and release 1.4 (open)
-adds a 100 MHz speed grade, `keighley_trc_100mhz`, in the same outline.
+Release 1.3 rebuilt all three for the next stepping with less power, and release 1.4 adds a
+100 MHz speed grade, `keighley_trc_100mhz`, in the same outline.
 
-## Release 1.4 (open)
+## Release 1.4
 
-Release 1.4 adds a fourth level, the 100 MHz speed grade `keighley_trc_100mhz`: the frozen RTL
-implemented from synthesis up with `clk_core` at 10 ns and `clk_cfg` at 20 ns, with setup
-uncertainty at 3% of those periods, in the 80 MHz block's outline, pins, macros and supply
-wiring, so that it drops into the same slot of a chip. It runs the flow in its own workspace and
+Release 1.4 is commit 6213aca. It adds a fourth level, the 100 MHz speed grade
+`keighley_trc_100mhz`: the frozen RTL, without a patch, implemented from synthesis up with
+`clk_core` at 10 ns and `clk_cfg` at 20 ns, with setup uncertainty at 3% of those periods, in
+the 80 MHz block's outline, pins, macros and supply wiring, so that it drops into the same slot
+of a chip. It runs the flow in its own workspace and
 build folder (`build/100mhz`) with `grade/100mhz/settings.tcl`, reads no metal description,
 and has its clock trees built for slew and skew at 10 ns (runs/, record 24). The three released
 levels are unchanged: the netlist keeps release 1.1's digest, the base and 83.2 MHz layouts
 release 1.3's, and the metal layout and version-2 netlist now have digests of their own
 (`runs/release-1.3-metal.sha256`). `make record` (run 25) gave SIGNOFF PASS on all four levels,
 the grade's after its trees were set back to build 7 of record 24, whose power is under the
-goal. `make release` from a clean checkout has not been run yet, so release 1.4 has no commit
-and the current release is 1.3.
+goal. `make release` from a clean checkout of 6213aca (run 26) gave SIGNOFF PASS on
+`keighley_trc`, `keighley_trc_eco`, `keighley_trc_metal_eco` and `keighley_trc_100mhz` under
+the release bars, with nothing pending, the project's own checks and every digest, and the same
+figures as run 25. The grade's setup slack of +0.081 ns is thin: trunks drawn nearer their
+branches gave up to 0.23 ns more, but power rose over the 78.0 mW goal (record 24).
 
-| Goal of the 100 MHz grade | Goal | Grade (run 25) | Result |
+| Goal of the 100 MHz grade | Goal | Grade (runs 25, 26) | Result |
 |---|---|---|---|
 | Setup at ss with OCV, `func` at 10 and 20 ns, and `shift` | slack >= 0, TNS 0 | +0.081 ns, +20.294 ns, TNS 0 | met |
 | Hold at ss and ff, both modes | slack >= 0 | +0.290 ns, +0.052 ns | met |
@@ -38,7 +42,7 @@ and the current release is 1.3.
 
 ## Release 1.3
 
-Release 1.3 is commit 0b5d341. It rebuilds the three levels for the next full-layer
+Release 1.3 is commit 0b5d341. It rebuilt the three levels for the next full-layer
 stepping so that the base draws less power: clock trees built for power (small leaves, early
 subtrees on small buffers and clock delay buffers instead of pad buffers, and a `core_obs`
 capture band of its own clocked early), a power recovery step that downsizes data cells above a
@@ -52,7 +56,8 @@ with the project's own checks (run 23). The base draws 59.54 mW at the workload 
 60.86 mW in release 1.2.
 
 Release 1.2 is commit fcb6bfd (run 19), release 1.1 is commit 9444084 (run 17), and release 1.0
-is commit 59d216b (runs 09 and 13). Each builds from its own commit.
+is commit 59d216b (runs 09 and 13). Each builds from its own commit; release 1.4 rebuilds
+release 1.3's three levels unchanged.
 
 | Goal of release 1.3 | 1.2 | Goal | 1.3 | Result |
 |---|---|---|---|---|
@@ -76,24 +81,26 @@ leaf size, balancing aim, band structure, clock delay buffers and stage slew (re
 
 | Target | Limit | 1.3 base | 1.3 ECO | 1.3 metal ECO | 1.4 100 MHz grade | 1.2 base, ECO, metal ECO | Runs |
 |---|---|---|---|---|---|---|---|
-| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO; 10 and 20 ns for the grade | 12.5, 25 ns | 12.02, 24.04 ns | 12.02, 24.04 ns | 10, 20 ns | same | 22, 23, 25 |
-| Setup at ss_100C_1v60 with OCV | slack >= 0 | +1.290 ns, TNS 0 | +0.899 ns, TNS 0 | +0.901 ns, TNS 0 | +0.081 ns, TNS 0 | +2.014, +1.846, +1.846 ns | 22, 23, 25 |
-| Hold at ss, at ff | slack >= 0 | +0.333, +0.049 ns | +0.333, +0.049 ns | +0.333, +0.050 ns | +0.290, +0.052 ns | +0.264, +0.052 ns; metal +0.266, +0.052 ns | 22, 23, 25 |
+| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO; 10 and 20 ns for the grade | 12.5, 25 ns | 12.02, 24.04 ns | 12.02, 24.04 ns | 10, 20 ns | same | 22, 23, 25, 26 |
+| Setup at ss_100C_1v60 with OCV | slack >= 0 | +1.290 ns, TNS 0 | +0.899 ns, TNS 0 | +0.901 ns, TNS 0 | +0.081 ns, TNS 0 | +2.014, +1.846, +1.846 ns | 22, 23, 25, 26 |
+| Hold at ss, at ff | slack >= 0 | +0.333, +0.049 ns | +0.333, +0.049 ns | +0.333, +0.050 ns | +0.290, +0.052 ns | +0.264, +0.052 ns; metal +0.266, +0.052 ns | 22, 23, 25, 26 |
 | Cells added, removed, resized or moved | 0 for the metal ECO; at most 3% for the timing ECO | | 0 of 28,707 | 0, 0, 0, 0; 62 nets rerouted | | 0 of 28,758; metal 58 nets | 22, 23 |
 | Layers below `mcon` against the 83.2 MHz revision | equal | | | equal (25 layers) | | equal | 22, 23 |
-| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | 45.7% placed, 45.8% routed | same | same cells | 45.5% placed, 45.96% routed | 46.0% routed | 22, 24, 25 |
-| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | same | same | 22, 25 |
-| Static IR drop per rail | 3% | 0.070% (1.27 mV) | 0.073% (1.31 mV) | 0.073% (1.31 mV) | 0.0925% (1.665 mV), SRAMs at 3.125 mW | 0.073%, 0.076%, 0.076% | 22, 23, 25 |
-| Power, full-rate workload | none; at most 78.0 mW for the grade | 59.54 mW | 61.11 mW | 61.12 mW | 76.39 mW | 60.86, 62.49, 62.49 mW | 22, 23, 25 |
-| Decap, spare cells | none | 1,400.0 pF; 94 clusters of 9 cells | same | 23 of 752 spares in use | 1,400 pF; 94 clusters, none in use | same | 22, 25 |
-| DRC, LVS, antennas | clean | clean (DRC 1,730 s, LVS 991 s) | clean (1,764 s, 1,041 s) | clean (1,815 s, 1,111 s) | clean (2,139 s, 1,192 s) | clean | 22, 23, 25 |
+| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | 45.7% placed, 45.8% routed | same | same cells | 45.5% placed, 45.96% routed | 46.0% routed | 22, 24, 25, 26 |
+| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | same | same | 22, 25, 26 |
+| Static IR drop per rail | 3% | 0.070% (1.27 mV) | 0.073% (1.31 mV) | 0.073% (1.31 mV) | 0.0925% (1.665 mV), SRAMs at 3.125 mW | 0.073%, 0.076%, 0.076% | 22, 23, 25, 26 |
+| Power, full-rate workload | none; at most 78.0 mW for the grade | 59.54 mW | 61.11 mW | 61.12 mW | 76.39 mW | 60.86, 62.49, 62.49 mW | 22, 23, 25, 26 |
+| Decap, spare cells | none | 1,400.0 pF; 94 clusters of 9 cells | same | 23 of 752 spares in use | 1,400 pF; 94 clusters, none in use | same | 22, 25, 26 |
+| DRC, LVS, antennas | clean | clean (DRC 1,730 s, LVS 991 s) | clean (1,764 s, 1,041 s) | clean (1,815 s, 1,111 s) | clean (2,139 s, 1,192 s; run 26: 1,942 s, 1,190 s) | clean | 22, 23, 25, 26 |
 | Sustained trace rate | 1.0 record per cycle | 1.0 | same RTL | 1.0 | 1.0 | 1.0 | 22, 25 |
 | Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | same RTL | same | same RTL; the bench's 3 to 4 | same | 14, 18, 25 |
 | Size | 46,000 cells | 21,467 after synthesis | same netlist | 21,443 after synthesis of version 2 | 21,477 after synthesis at 10 ns | same | 22, 25 |
 
 Mutant draws: on version 1 the default draw and draw 2 catch 30 of 30 mutants and 20 of 20
 control mutants, and draw 3 catches 30 of 30 and 19 of 20; version 2 gives the same counts in
-each draw. The survivor is explained in `doc/verification.rst`.
+each draw. The survivor is explained in `doc/verification.rst`. The grade's sign-off runs the
+default draw on the same RTL: 30 of 30 and 20 of 20, with 470 of 470 lines and 188 of 189
+branches covered (runs 25, 26).
 
 <img src="runs/22-routed.png" alt="routed layout of release 1.3" height="400"> <img src="runs/18-metal-change.png" alt="the nets of the metal change" height="400"> <img src="runs/25-grade-routed.png" alt="routed layout of the 100 MHz grade" height="400">
 
@@ -107,7 +114,7 @@ flow scripts' platforms.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks on the RTL of both versions, with the other two mutant draws of version 2 |
-| `make ci` | `make test`, then synthesis through placement with the floorplan, equivalence and early sign-off checks, and the early sign-off check on the grade's synthesized netlist (CI took 648 s on a clean clone, run 25) |
+| `make ci` | `make test`, then synthesis through placement with the floorplan, equivalence and early sign-off checks, and the early sign-off check on the grade's synthesized netlist (CI took 676 to 679 s on a clean clone of 6213aca, run 26) |
 | `make place` | Synthesis, floorplan, pins, power grid, scan flop swap and placement into `build/` |
 | `make route`, `make gds`, `make views` | The base to the routed database, its GDS, and its abstract, netlist, SDC, SPEF and Liberty |
 | `make eco` | The timing ECO rounds at 12.02 ns on the routed base, and the ECO's GDS and views |
@@ -128,8 +135,8 @@ flow scripts' platforms.
 | `make eco-trial`, `make eco-trial-dense` | One ECO round on the base with the hold margin raised to 0.15 ns, and the same with decap in every plain site, which must clear decap under its new cells |
 
 `build/` holds every result and is never committed. Stages redo only when their inputs'
-content changes. A whole `make release` from a clean checkout took about 109 minutes (run 23), most
-of it in the three DRC runs.
+content changes. A whole `make release` from a clean checkout took 181 minutes with the grade (run 26), most
+of it in the four DRC runs.
 
 ## Documents
 
