@@ -71,9 +71,19 @@ module trc_packer (
     wire fits_two = ~words_completed[1] | (~words_completed[0] & word_aligned);
     wire record_fits = room_three | (room_two & fits_two) | (room_one & fits_one);
 
+    // Keep the stop mode that the capture was armed with. A reset of the configuration domain clears
+    // the setting at the edge that stops the capture, before the flush packs the last record.
+    reg armed_stop_when_full;
+
+    always @(posedge clk) begin
+        if (arm) begin
+            armed_stop_when_full <= cfg_stop_when_full;
+        end
+    end
+
     wire offered = record_valid & capturing;
-    wire accept = offered & (record_fits | ~cfg_stop_when_full);
-    wire drop = offered & cfg_stop_when_full & ~record_fits;
+    wire accept = offered & (record_fits | ~armed_stop_when_full);
+    wire drop = offered & armed_stop_when_full & ~record_fits;
     wire finish = (accept & record_last) | drop;
 
     always @(posedge clk) begin
