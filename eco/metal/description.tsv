@@ -24,8 +24,8 @@ and2:wrap_event                           B      metal_wrap_old_n
 and2:wrap_event                           X      metal_wrap_event
 
 # IRQ_STATUS[4], set by the event, held until a write of 1 to IRQ_STATUS, cleared in reset
-or2:status_keep@u_regs.irq_status_q[0]$_DFF_P_  A  u_regs._0094_@u_regs._0867_:X
-or2:status_keep                           B      u_regs._0134_@u_regs._0907_:Y
+or2:status_keep@u_regs.irq_status_q[0]$_DFF_P_  A  u_regs._0093_@u_regs._0842_:X
+or2:status_keep                           B      u_regs._0128_@u_regs._0877_:Y
 or2:status_keep                           X      metal_wrap_keep
 and2:status_held@u_regs.irq_status_q[0]$_DFF_P_  A  metal_irq_status
 and2:status_held                          B      metal_wrap_keep
@@ -34,7 +34,7 @@ nor2:status_set@u_regs.irq_status_q[0]$_DFF_P_  A  metal_wrap_held
 nor2:status_set                           B      metal_wrap_event
 nor2:status_set                           Y      metal_wrap_next_n
 nor2:status_reset@u_regs.irq_status_q[0]$_DFF_P_  A  metal_wrap_next_n
-nor2:status_reset                         B      _4393_@u_regs._0867_:A
+nor2:status_reset                         B      _4388_@u_regs._0842_:A
 nor2:status_reset                         Y      metal_irq_status_next
 flop:irq_status@u_regs.irq_status_q[0]$_DFF_P_  D  metal_irq_status_next
 flop:irq_status                           Q      metal_irq_status
@@ -43,12 +43,12 @@ flop:irq_status                           SCD    scan_data@u_regs.g_wide[4].word
 u_regs.g_wide[4].word_q[16]$_DFF_P_       SCD    metal_irq_status
 
 # IRQ_ENABLE[4], loaded by a write to IRQ_ENABLE, cleared in reset
-mux2:enable_load@u_regs.g_wide[29].word_q[25]$_DFF_P_  A0  u_regs._0095_@u_regs._0893_:A2
+mux2:enable_load@u_regs.g_wide[29].word_q[25]$_DFF_P_  A0  u_regs._0094_@u_regs._0865_:A2
 mux2:enable_load                          A1     metal_irq_enable
-mux2:enable_load                          S      u_regs._0121_@u_regs._0894_:Y
+mux2:enable_load                          S      u_regs._0078_@u_regs._0827_:Y
 mux2:enable_load                          X      metal_wrap_enable_raw
 and2:enable_reset@u_regs.g_wide[29].word_q[25]$_DFF_P_  A  metal_wrap_enable_raw
-and2:enable_reset                         B      _4392_@u_regs.g_wide[29].u_gate._02_:B1
+and2:enable_reset                         B      _4389_@u_regs.g_wide[30].u_gate._02_:B1
 and2:enable_reset                         X      metal_irq_enable_next
 flop:irq_enable@u_regs.g_wide[29].word_q[25]$_DFF_P_  D  metal_irq_enable_next
 flop:irq_enable                           Q      metal_irq_enable
@@ -60,7 +60,7 @@ u_regs.g_wide[29].word_q[25]$_DFF_P_      SCD    metal_irq_enable
 and2:irq_pending@u_regs.g_wide[30].word_q[20]$_DFF_P_  A  metal_irq_status_next
 and2:irq_pending                          B      metal_wrap_enable_raw
 and2:irq_pending                          X      metal_wrap_pending
-or2:irq_join@u_regs.irq$_DFF_P_           A      u_regs._0828_@u_regs.irq$_DFF_P_:D
+or2:irq_join@u_regs.irq$_DFF_P_           A      u_regs._0804_@u_regs.irq$_DFF_P_:D
 or2:irq_join                              B      metal_wrap_pending
 or2:irq_join                              X      metal_irq_next
 u_regs.irq$_DFF_P_                        D      metal_irq_next
@@ -69,36 +69,30 @@ u_regs.irq$_DFF_P_                        D      metal_irq_next
 # The enable is selected next to the weak nor2_1 of the IRQ_ENABLE decode, because a long branch would
 # load that output past its limit.
 mux2:enable_read@u_regs.irq_enable_q[2]$_DFF_P_  A1  metal_irq_enable
-mux2:enable_read                          S      _4368_@_5026_:Y
+mux2:enable_read                          S      _4366_@_5022_:X
 mux2:enable_read                          X      metal_enable_read
 mux2:wrap_read@u_regs.irq_status_q[0]$_DFF_P_  A0  metal_enable_read
 mux2:wrap_read                            A1     metal_irq_status
-mux2:wrap_read                            S      _4366_@_5024_:Y
+mux2:wrap_read                            S      _4364_@_5020_:X
 mux2:wrap_read                            X      metal_wrap_read
 inv:wrap_read_n@u_axi_slave.s_axi_rdata[4]$_DFFE_PP_  A  metal_wrap_read
 inv:wrap_read_n                           Y      metal_wrap_read_n
-and2:read_bit4@u_axi_slave.s_axi_rdata[4]$_DFFE_PP_  A  u_axi_slave._0524_@u_axi_slave._2294_:Y
+and2:read_bit4@u_axi_slave.s_axi_rdata[4]$_DFFE_PP_  A  u_axi_slave._0531_@u_axi_slave._2292_:Y
 and2:read_bit4                            B      metal_wrap_read_n
 and2:read_bit4                            X      metal_read_bit4_n
-u_axi_slave._2296_       =u_axi_slave._0524_     metal_read_bit4_n
+u_axi_slave._2295_       =u_axi_slave._0531_     metal_read_bit4_n
 
 # ID.VERSION 2, bit 8 cleared and bit 9 set when ID is read
-# The decode is buffered because it runs a long way to the read data.
-nand2:id_low@u_regs.g_wide[29].word_q[25]$_DFF_P_  A  _4275_@_4933_:X
-nand2:id_low                              B      _4333_@_4991_:X
-nand2:id_low                              Y      metal_id_low_n
-nor2:id_select@u_regs.g_wide[29].word_q[25]$_DFF_P_  A  _4319_@_4977_:Y
-nor2:id_select                            B      metal_id_low_n
-nor2:id_select                            Y      metal_id_select
-buf:id_read@u_regs.g_wide[29].word_q[25]$_DFF_P_  A  metal_id_select
+# The ID read decode is buffered because it runs a long way to the read data.
+buf:id_read@u_regs.g_wide[29].word_q[25]$_DFF_P_  A  _4353_@_5009_:X
 buf:id_read                               X      metal_id_read
 inv:id_read_n@u_axi_slave.s_axi_rdata[8]$_DFFE_PP_  A  metal_id_read
 inv:id_read_n                             Y      metal_id_read_n
-and2:read_bit8@u_axi_slave.s_axi_rdata[8]$_DFFE_PP_  A  u_axi_slave._0747_@u_axi_slave._2517_:Y
+and2:read_bit8@u_axi_slave.s_axi_rdata[8]$_DFFE_PP_  A  u_axi_slave._0745_@u_axi_slave._2506_:Y
 and2:read_bit8                            B      metal_id_read_n
 and2:read_bit8                            X      metal_read_bit8
-u_axi_slave._2518_       =u_axi_slave._0747_     metal_read_bit8
-or2:read_bit9@u_axi_slave.s_axi_rdata[9]$_DFFE_PP_  A  u_axi_slave._0793_@u_axi_slave._2563_:Y
+u_axi_slave._2507_       =u_axi_slave._0745_     metal_read_bit8
+or2:read_bit9@u_axi_slave.s_axi_rdata[9]$_DFFE_PP_  A  u_axi_slave._0790_@u_axi_slave._2551_:Y
 or2:read_bit9                             B      metal_id_read
 or2:read_bit9                             X      metal_read_bit9
-u_axi_slave._2564_       =u_axi_slave._0793_     metal_read_bit9
+u_axi_slave._2552_       =u_axi_slave._0790_     metal_read_bit9
