@@ -197,6 +197,12 @@ macros, so the 128-bit buses cross the floorplan in a full cycle.
 When capture stops, the packer fills the partial word with zeros and writes it. It counts
 the records that it could not take, and that count must stay zero except in stop mode.
 
+The packer decides whether a record fits on the ``STOP_WHEN_FULL`` that it loads at
+``arm``, not on the setting itself. A reset of the configuration domain alone clears the
+setting at the same edge as ``ENABLE``, three cycles before the flush that it starts brings
+the last record to the packer, and that record must still be dropped whole if it does not
+fit.
+
 Buffer memories
 ---------------
 

@@ -111,7 +111,8 @@ Signals between units
    * - ``arm``
      - sequencer
      - encoder, packer, buffer
-     - One-cycle pulse when the state goes DISABLED to ARMED; clears pointers and table
+     - One-cycle pulse when the state goes DISABLED to ARMED; clears pointers and table, and
+       loads the packer's copy of ``stop_when_full``
    * - ``pack_full``
      - packer
      - sequencer
