@@ -196,7 +196,7 @@ Each reset must stay low for at least its minimum length:
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
    * - ``rst_cfg_n``
-     - 4 ``clk_cfg`` cycles
+     - 5 ``clk_cfg`` cycles
 
 At power-up, hold both resets low together, each for at least its minimum length, before
 you release either. Until the ``clk_core`` domain has been reset once, its event registers

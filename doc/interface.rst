@@ -80,9 +80,10 @@ open while their domain is in reset, so every register sees the clear.
      - 2 cycles of synchronizer, then 6 cycles that cover the longest transfer between the
        domains (a buffer read, 5 ``clk_core`` cycles) and the 2-cycle hold of an event.
    * - ``rst_cfg_n``
-     - 4 ``clk_cfg`` cycles
-     - 2 cycles of synchronizer, then 2 cycles in which the cleared enable reaches the core
-       domain and the last event into the ``clk_cfg`` domain ends.
+     - 5 ``clk_cfg`` cycles
+     - 2 cycles of synchronizer, then 3 cycles in which the cleared enable reaches the core
+       domain, the flush that it starts writes its last word, and the last event into the
+       ``clk_cfg`` domain ends.
 
 Both resets may act at once, in either order and with any overlap. A reset shorter than its
 minimum has no defined effect. After power-up both resets must be low together, each for at

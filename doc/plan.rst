@@ -75,7 +75,7 @@ pin enters its domain through a synchronizer of two flip-flops with no asynchron
 both the assertion and the release of a reset act at a clock edge. Every other register is
 cleared synchronously by the synchronizer's output, and clock gates are held open while
 their domain is in reset so that the clear reaches all registers. The clock must therefore
-run during reset. The minimum lengths (8 ``clk_core`` cycles and 4 ``clk_cfg`` cycles) and
+run during reset. The minimum lengths (8 ``clk_core`` cycles and 5 ``clk_cfg`` cycles) and
 the behaviour of each domain during a reset of the other are given in *keighley-trc
 interface*, section Clocks and resets.
 
