@@ -96,22 +96,30 @@ Reset of the core domain alone
   While ``rst_core_n`` acts, ``core_obs`` is ignored, ``core_halt`` and ``core_trig`` are 0,
   the sequencer is disabled, the cycle counter is 0, the write pointer, fill position, full
   and wrapped flags, dropped count and event counters are 0, and every boundary entry is
-  invalid. The SRAM contents are kept. The ``clk_cfg`` domain keeps running. It sees
-  ``STATUS.CORE_RESET`` set, and it clears ``CTRL.ENABLE`` at its next clock edge, so
-  capture stays off after the reset ends until software writes ``CTRL.ENABLE`` again. A
-  buffer read that is in progress when the core reset starts, or that arrives during it,
-  completes with SLVERR. A write of ``CTRL`` that sets ``ENABLE`` during a core reset
-  completes with SLVERR and has no effect. Other register accesses complete normally, and
-  ``IRQ_STATUS`` and ``IRQ_ENABLE`` keep their values.
+  invalid. The SRAM contents are kept. ``STATUS.CORE_RESET`` is 1 from the third
+  ``clk_core`` edge after ``rst_core_n`` is sampled low to the third edge after it is sampled
+  high. The ``clk_cfg`` domain keeps running, and it clears ``CTRL.ENABLE`` at every
+  ``clk_cfg`` edge at which it samples ``STATUS.CORE_RESET`` at 1, so capture stays off after
+  the reset ends until software writes ``CTRL.ENABLE`` again. A buffer read completes with
+  SLVERR and read data 0 if ``STATUS.CORE_RESET`` is 1 just before any ``clk_cfg`` edge after
+  its address handshake, up to and including the edge at which ``s_axi_rvalid`` rises. A
+  write of ``CTRL`` that sets ``ENABLE`` during a core reset completes with SLVERR and has no
+  effect. Other register accesses complete normally, and ``IRQ_STATUS`` and ``IRQ_ENABLE``
+  keep their values.
 
 Reset of the configuration domain alone
   While ``rst_cfg_n`` acts, every AXI ready and valid output is 0, so no transfer is
   accepted, and ``irq`` and ``xtrig_out`` are 0. Every register of the configuration domain
   returns to its reset value. A transaction that was in progress is lost, so the AXI master
-  must be reset with the block. The core domain keeps running. The cleared ``CTRL.ENABLE``
-  reaches it at a ``clk_core`` edge and stops any capture in progress exactly as a write of
-  ``ENABLE`` = 0 would (see `Sequencer`_). ``STATUS.WRAPPED`` keeps its value, and in version 2
-  a wrap that came before the reset does not set ``IRQ_STATUS.WRAP`` again after it.
+  must be reset with the block. The core domain keeps running. ``CTRL.ENABLE`` is cleared at
+  the third ``clk_cfg`` edge after the pin is sampled low, and this stops any capture in
+  progress as a write of ``ENABLE`` = 0 that takes effect at that edge would (see
+  `Sequencer`_). The settings are cleared at the same edge as ``ENABLE``, so the bundle that
+  the sequencer sees together with the cleared ``ENABLE`` neither halts nor triggers. A
+  capture armed in stop mode is flushed in stop mode although the reset clears
+  ``STOP_WHEN_FULL``, so a last record that does not fit is dropped, and ``STATUS.FULL`` and
+  ``DROPPED`` are set. ``STATUS.WRAPPED`` keeps its value, and in version 2 a wrap that came
+  before the reset does not set ``IRQ_STATUS.WRAP`` again after it.
 
 After either reset ends, an AXI access that starts in the first ``clk_cfg`` cycle is served
 normally.
@@ -323,7 +331,10 @@ is 1.
   becomes CAPTURE. If the stop condition holds for the same bundle, it is also the last
   traced, and the state becomes DONE.
 * In CAPTURE, a bundle for which the stop condition holds is the last traced, and the state
-  becomes DONE once its record and the partial word have been written (a few cycles later).
+  becomes DONE once its record and the partial word have been written. The flush ends in
+  cycle 9 for a last traced bundle at the pins in cycle 0, and the state reads DONE from
+  cycle 10. Bundles after the last traced one neither count, halt nor trigger, although the
+  state reads CAPTURE during the flush.
 * In ARMED or CAPTURE, the first bundle for which the halt condition holds sets
   ``core_halt``, which stays 1 until the sequencer is disabled. The first bundle for which
   the trigger condition holds fires the trigger once: ``core_trig`` is 1 for one cycle,
@@ -352,11 +363,12 @@ ENABLE latency
   drives ``core_halt`` or ``core_trig`` to 1 in cycle 3. After a write that clears ``ENABLE``
   in ARMED or DONE, the bundle at the pins in cycle -2 neither counts, halts nor triggers, the
   state is DISABLED and the counters are 0 from cycle 1, and ``core_halt`` is 0 from cycle 2.
-  In CAPTURE, that bundle is the last traced unless the trace has already ended, and the state
-  reads CAPTURE until the flush of the last record and the partial word ends. The state is
-  DISABLED and the counters are 0 from the cycle after the later of cycle 0 and the last cycle
-  of the flush, and ``core_halt`` is 0 from the cycle after that. ``IRQ_STATUS.DONE`` is set
-  only when the flush ended before cycle 0.
+  In CAPTURE, unless the trace has already ended, that bundle still counts, halts and
+  triggers, and it is the last traced. The state reads CAPTURE until the flush of the last
+  record and the partial word ends. The state is DISABLED and the counters are 0 from the
+  cycle after the later of cycle 0 and the last cycle of the flush, and ``core_halt`` is 0
+  from the cycle after that. ``IRQ_STATUS.DONE`` is set only when the flush ended before
+  cycle 0.
 
 Record stream
 -------------
@@ -457,9 +469,12 @@ Ring mode (``CTRL.STOP_WHEN_FULL`` = 0)
 Stop mode (``CTRL.STOP_WHEN_FULL`` = 1)
   A record whose last bit would fall beyond word 1,023 is dropped whole. ``DROPPED`` counts
   it, ``STATUS.FULL`` and ``IRQ_STATUS.FULL`` are set, the partial word is written, and the
-  state becomes DONE. No later bundle is traced. A stop condition on that same bundle is not
-  recorded, since its record is the one dropped. When the last word written is word 1,023,
-  the write pointer returns to 0 and ``STATUS.WRAPPED`` is set, as at a wrap in ring mode.
+  state becomes DONE. ``STATUS.FULL`` and ``DROPPED`` change in cycle 7 for a dropped bundle at
+  the pins in cycle 0, and the state reads DONE from cycle 10. After a dropped record the
+  sequencer goes on as in CAPTURE for the next four bundles, but neither they nor any later
+  bundle is traced. A stop condition on that same bundle is not recorded, since its record is
+  the one dropped. When the last word written is word 1,023, the write pointer returns to 0
+  and ``STATUS.WRAPPED`` is set, as at a wrap in ring mode.
 
 ``DROPPED`` is 0 after every capture in ring mode.
 
@@ -515,7 +530,8 @@ All registers are 32 bits. Fields not named read as 0 and ignore writes.
    * - 0x0008
      - ``STATUS``
      - RO
-     - [1:0] sequencer state, [2] ``HALT``, [3] ``FULL``, [4] ``WRAPPED``, [5] ``CORE_RESET``
+     - [1:0] sequencer state, [2] ``HALT``, the level of ``core_halt``, [3] ``FULL``,
+       [4] ``WRAPPED``, [5] ``CORE_RESET``
    * - 0x000C
      - ``IRQ_STATUS``
      - RW1C
@@ -563,7 +579,8 @@ All registers are 32 bits. Fields not named read as 0 and ignore writes.
    * - 0x0400 + 4g
      - ``BOUNDARY``
      - RO
-     - [31] valid, [25:16] word address, [6:0] bit offset, entry g = 0 to 63
+     - [31] valid, [25:16] word address, [6:0] bit offset, entry g = 0 to 63. An invalid
+       entry reads 0.
    * - 0x4000 to 0x7FFC
      - buffer
      - RO
@@ -584,23 +601,30 @@ Responses
   * A write to a read-only register or to the buffer window, or with ``s_axi_wstrb`` other
     than ``4'b1111``, completes with SLVERR and no effect.
   * An address outside the map, including comparator registers at and above
-    ``NUM_COMPARATORS`` and the holes between registers, gives DECERR on read and write.
-  * A buffer read while ``STATUS.CORE_RESET`` is 1 completes with SLVERR and read data 0.
+    ``NUM_COMPARATORS`` and the holes between registers, gives DECERR on read and write,
+    whatever the strobes.
+  * A buffer read that meets a core reset completes with SLVERR and read data 0 (see
+    `Clocks and resets`_).
+  * Whether a write is refused is judged on the values held just before the ``clk_cfg`` edge
+    at which ``s_axi_bvalid`` rises for it.
 
 Order of requests
-  The slave serves one transaction at a time. When a read and a write are both waiting, the
-  write is served first. Write address and data may arrive in either order or together. The
-  slave may hold any ready low for any number of cycles, and a response may take any number
-  of cycles. A write takes effect before its response is valid, so a read that follows it
-  sees the new value. A read of ``STATUS`` or ``IRQ_STATUS`` returns the value that the
-  register holds in the ``clk_cfg`` cycle that ends at the edge at which ``s_axi_rvalid``
+  The slave serves one transaction at a time. It chooses the next transaction at the first
+  ``clk_cfg`` edge at which it is idle and samples a valid, a write before a read. A request
+  first sampled at a later edge waits. Write address and data may arrive in either order or
+  together. The slave may hold any ready low for any number of cycles, and a response may take
+  any number of cycles. A write takes effect before its response is valid, so a read that
+  follows it sees the new value. A read of ``STATUS`` or ``IRQ_STATUS`` returns the value that
+  the register holds in the ``clk_cfg`` cycle that ends at the edge at which ``s_axi_rvalid``
   rises for it.
 
 Cross-trigger and interrupt outputs
-  A trigger, a stop and a full buffer each give one event to the configuration domain. The
-  core domain holds each event for two ``clk_core`` cycles, which always span exactly one
-  ``clk_cfg`` edge, so ``xtrig_out`` and each ``IRQ_STATUS`` bit see it once. Each event
-  happens at most once between arming and disabling.
+  A trigger, a halt, a stop and a full buffer each give one event to the configuration
+  domain. Each event is held in the first two ``clk_core`` cycles of what it reports, from the
+  cycle in which ``core_trig`` or ``core_halt`` rises, in which ``STATUS.FULL`` first reads 1,
+  or in which the state first reads DONE. Its ``IRQ_STATUS`` bit is set at the ``clk_cfg``
+  edge that ends one of those two cycles, and ``xtrig_out`` rises at the edge that sets
+  ``TRIG``. Each event happens at most once between arming and disabling.
 
 Interrupt status
   A cause sets its bit of ``IRQ_STATUS`` at a ``clk_cfg`` edge, and the bit stays 1 until
@@ -693,7 +717,8 @@ Cases where requests meet
    * - Setting write while enabled
      - SLVERR, no change.
    * - AXI read and write waiting together
-     - The write is served first.
+     - The write is served first if both valids are sampled at the first edge at which the
+       slave is idle. A request first sampled at a later edge waits.
    * - Core reset during a buffer read
      - The read completes with SLVERR.
    * - Both resets together
