@@ -16,7 +16,7 @@
  
    // The model takes each bundle three cycles after the pins, once its xtrig_in event is known.
    localparam int LAG = 3;
-@@ -431,6 +432,9 @@
+@@ -433,6 +434,9 @@
      int xtrig_out_pulses;
      bit irq_may_be_high;
      bit xtrig_out_previous;
@@ -26,7 +26,7 @@
  
      task monitor_core();
        forever begin
-@@ -489,6 +493,7 @@
+@@ -491,6 +495,7 @@
              fail($sformatf("AXI ready/valid, irq or xtrig_out not 0 in configuration reset (%b)",
                             {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid, irq, xtrig_out}));
            xtrig_out_previous = 0;
@@ -34,7 +34,7 @@
          end else if (cfg_active) begin
            if (xtrig_out === 1'b1) begin
              if (!xtrig_out_previous) xtrig_out_pulses++;
-@@ -498,6 +503,13 @@
+@@ -500,6 +505,13 @@
            xtrig_out_previous = xtrig_out === 1'b1;
            if (irq === 1'b1 && !irq_may_be_high) fail("irq high while IRQ_ENABLE is 0");
            if (irq !== 1'b0 && irq !== 1'b1) fail("irq is not 0 or 1");
@@ -48,7 +48,7 @@
          end
        end
      endtask
-@@ -519,6 +531,7 @@
+@@ -521,6 +533,7 @@
      bit axi_jitter;
      longint unsigned axi_handshake_time;
      longint unsigned bvalid_edge_time;
@@ -56,7 +56,7 @@
      longint unsigned axi_response_time;
  
      task axi_acquire();
-@@ -635,11 +648,13 @@
+@@ -637,11 +650,13 @@
        bit ar_handshake;
        bit r_handshake;
        bit r_waiting;
@@ -70,7 +70,7 @@
        r_held = 0;
        data = 'x;
        response = 2'bxx;
-@@ -655,6 +670,10 @@
+@@ -657,6 +672,10 @@
          ar_handshake = s_axi_arvalid && s_axi_arready === 1'b1;
          r_handshake = s_axi_rready && s_axi_rvalid === 1'b1;
          if (s_axi_rvalid === 1'b1 && !ar_done) fail("RVALID before the read address handshake");
@@ -81,7 +81,7 @@
          if (r_waiting && (s_axi_rvalid !== 1'b1 || {s_axi_rresp, s_axi_rdata} !== r_held))
            fail("RVALID, RRESP or RDATA changed before RREADY");
          r_waiting = s_axi_rvalid === 1'b1 && !s_axi_rready;
-@@ -730,15 +749,21 @@
+@@ -732,15 +751,21 @@
        end
      endtask
  
@@ -106,7 +106,7 @@
      endtask
  
      task axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] response,
-@@ -1097,19 +1122,37 @@
+@@ -1099,19 +1124,37 @@
        wait_out_of_reset();
        cfg_align();
        read_reg(REG_ID, id);
@@ -148,7 +148,7 @@
      endtask
  
      // Comparators 0, 1 and 2 start, stop and trigger on the top nibble of the PC.
-@@ -1149,6 +1192,32 @@
+@@ -1151,6 +1194,32 @@
        if (irq !== 1'b0) fail($sformatf("%s: irq still %b after clearing", name, irq));
      endtask
  
@@ -181,7 +181,7 @@
      // Shape the random stream
      function void full_rate(int full_share = 70, int run_share = 2, int run_longest = 12);
        full_percent = full_share;
-@@ -1244,6 +1313,7 @@
+@@ -1246,6 +1315,7 @@
        expect_reg(cnt_count_reg(0), model.cnt_count[0], "bundles with issue");
        expect_reg(cnt_count_reg(1), model.cnt_count[1], "stalled bundles");
        expect_irq(IRQ_TRIG | IRQ_DONE, "workload interrupt status");
@@ -189,7 +189,7 @@
        if (irq !== 1'b1) fail("irq low with TRIG and DONE pending");
        if (xtrig_out_pulses != 1) fail($sformatf("%0d xtrig_out pulses, expected 1", xtrig_out_pulses));
  
-@@ -1709,7 +1779,7 @@
+@@ -1711,7 +1781,7 @@
        int drop_index;
        logic [31:0] value;
  
@@ -198,7 +198,7 @@
        setup_markers();
  
        // In the first round the stop marker sits on the bundle whose record is dropped. The third
-@@ -1756,10 +1826,26 @@
+@@ -1758,10 +1828,26 @@
          expect_irq(IRQ_FULL | IRQ_DONE, "full and done");
          if (model.records[model.records.size() - 1].stamp >= first + drop_index)
            fail("a bundle after the dropped one was traced");
@@ -225,7 +225,7 @@
        // Check that arming clears
        arm(0);
        read_status(value);
-@@ -2126,6 +2212,195 @@
+@@ -2128,6 +2214,195 @@
        disable_capture();
        clear_irq();
        clear_settings();
@@ -421,8 +421,19 @@
      endtask
  
      // Wait for the first clk_cfg cycle
-@@ -2175,6 +2450,122 @@
-       for (int g = 0; g < GROUPS; g++) expect_reg(boundary_reg(g), 0, what);
+@@ -2285,6 +2560,10 @@
+       end
+       if (!reached) fail($sformatf("%s: the bundle of cycle %0d never reached the model", name, last_stamp));
+       model.disable_now();
++
++      // Clear the interrupt causes after the flush, because the configuration domain is still in
++      // reset when the flush writes its last word
++      model.config_reset();
+       pending.delete();
+       arm_request = 0;
+       feed_hold = 0;
+@@ -2306,6 +2585,128 @@
+       smoke_capture({"after a ", name});
      endtask
  
 +    // Wait for a clk_cfg edge after which a capture that starts with the next bundle meets no
@@ -436,10 +447,10 @@
 +    // A wrap while the configuration domain is in reset sets nothing, during the reset or after
 +    // it. A reference capture finds the edge that sets WRAP. Each later capture plays the same
 +    // bundles from the same clk_cfg phase and asserts rst_cfg_n for its minimum length, so that
-+    // the edge is the third to the sixth that samples the pin low: the first at which the domain
-+    // is in reset, the last, and the two between. The model checks that the bundle that completes
-+    // word 1,023 is the reference capture's and is traced before the cleared ENABLE ends the
-+    // capture, so the wrap falls on that edge.
++    // the edge is the third to the seventh from the first that samples the pin low: the first at
++    // which the domain is in reset, the last, and the three between. The model checks that the
++    // bundle that completes word 1,023 is traced before the cleared ENABLE ends the capture, and up
++    // to the sixth edge that it is the reference capture's, so the wrap falls on that edge.
 +    task test_wrap_in_config_reset();
 +      logic [159:0] bundles[$];
 +      longint unsigned first;
@@ -479,7 +490,7 @@
 +      disable_capture();
 +      clear_irq();
 +
-+      for (int edge_count = 3; edge_count <= 6; edge_count++) begin
++      for (int edge_count = 3; edge_count <= 7; edge_count++) begin
 +        name = $sformatf("wrap seen at edge %0d of a configuration reset", edge_count);
 +        setup_markers();
 +        write_reg(REG_IRQ_ENABLE, 32'(IRQ_WRAP));
@@ -490,7 +501,7 @@
 +        play(bundles, first);
 +
 +        // Assert the pin a quarter into the clk_cfg cycle that ends edge_count cycles before the
-+        // edge that sets WRAP, so that edge is the edge_count-th to sample it low
++        // edge that sets WRAP, so that edge is the edge_count-th from the first to sample it low
 +        while (cfg_edge_time + 2 * edge_count < first + set_offset) cfg_align();
 +        if (cfg_edge_time + 2 * edge_count != first + set_offset)
 +          fail($sformatf("%s: missed the clk_cfg cycle for the reset", name));
@@ -499,7 +510,7 @@
 +        assert_edge = core_edges;
 +        axi_abort = 1;
 +        rst_cfg_n = 0;
-+        for (int e = 1; e <= 4; e++) begin
++        for (int e = 1; e <= 5; e++) begin
 +          cfg_align();
 +          if (irq !== 1'b0) fail($sformatf("%s: irq is %b after %0d clk_cfg edges of the reset", name, irq, e));
 +        end
@@ -512,10 +523,16 @@
 +        release_feed(window_start, window_start + 14);
 +        model.config_reset();
 +
-+        // The wrap must be the reference capture's
++        // The wrap must be the reference capture's. At the seventh edge the reset stops the capture
++        // before the reference's bundle, so the last traced bundle must complete word 1,023 by its
++        // record or by the flush of the partial word, which the domain sees at that same edge.
 +        if (!model.wrapped)
 +          fail($sformatf("%s: the capture did not wrap in the model", name));
-+        else if (model.mirror_time[BUFFER_WORDS - 1] != first + word_offset || model.last_time <= first + word_offset)
++        else if (edge_count == 7 && (model.mirror_time[BUFFER_WORDS - 1] != model.last_time || model.last_time > first + word_offset))
++          fail($sformatf("%s: word 1,023 completed by the bundle %0d cycles after the start bundle and the last traced %0d after it, reference %0d",
++                         name, longint'(model.mirror_time[BUFFER_WORDS - 1]) - longint'(first),
++                         longint'(model.last_time) - longint'(first), word_offset));
++        else if (edge_count < 7 && (model.mirror_time[BUFFER_WORDS - 1] != first + word_offset || model.last_time <= first + word_offset))
 +          fail($sformatf("%s: word 1,023 completed by the bundle %0d cycles after the start bundle and the last traced %0d after it, reference %0d",
 +                         name, longint'(model.mirror_time[BUFFER_WORDS - 1]) - longint'(first),
 +                         longint'(model.last_time) - longint'(first), word_offset));
@@ -544,7 +561,7 @@
      task test_resets();
        logic [31:0] data;
        logic [31:0] status;
-@@ -2189,7 +2580,7 @@
+@@ -2320,7 +2721,7 @@
        note("core reset during capture");
        setup_markers(32'h8);
        set_marker(3, 4'hD);
@@ -553,7 +570,7 @@
        arm(0);
        play_one(marker_bundle(4'hA));
        play_one(marker_bundle(4'hD));
-@@ -2197,6 +2588,7 @@
+@@ -2328,6 +2729,7 @@
        full_rate(75, 2, 8);
        core_wait(1300);
        if (core_halt !== 1'b1) fail("core_halt low before the core reset");
@@ -561,7 +578,7 @@
        keep = (model.write_ptr + 512) % BUFFER_WORDS;
        keep_data = model.mirror[keep];
        if (!model.mirror_known[keep]) fail("no stored word to keep across the reset");
-@@ -2224,6 +2616,7 @@
+@@ -2355,6 +2757,7 @@
        read_reg(buffer_reg(keep, 2), data);
        if (data !== keep_data[95:64]) fail($sformatf("word %0d after the core reset reads %08h, kept %08h", keep, data, keep_data[95:64]));
        expect_core_cleared("after the core reset");
@@ -569,7 +586,7 @@
        play_one(marker_bundle(4'hA));
        play_one(marker_bundle(4'hD));
        cfg_wait(8);
-@@ -2234,6 +2627,15 @@
+@@ -2365,6 +2768,15 @@
        write_reg(REG_COND_HALT, 0);
        smoke_capture("after a core reset during capture");
  
@@ -585,7 +602,7 @@
        // Reset the core during a read
        note("core reset during a buffer read");
        // End the reset only after the read, so that the bus is free in the first cycle
-@@ -2288,11 +2690,46 @@
+@@ -2419,12 +2831,47 @@
        random_stream = 0;
        wait_state(STATE_DISABLED);
        release_feed(window_start, window_start + 14);
@@ -594,6 +611,7 @@
        expect_settings_cleared("after the configuration reset");
        check_capture("capture stopped by the configuration reset", 0);
        smoke_capture("after a configuration reset");
+       config_reset_near_full();
  
 +      // Reset the configuration domain during a ring capture that has wrapped. The wrap before
 +      // the reset must set no WRAP after it, although WRAPPED is still 1.
@@ -633,7 +651,7 @@
        // Reset the core alone for its minimum length while halted, at both clk_cfg phases. core_halt
        // must be 0 from the third edge that samples the pin low, and stay 0 after the reset.
        note("minimum core reset while halted");
-@@ -2322,6 +2759,29 @@
+@@ -2454,6 +2901,29 @@
        end
        clear_irq();
  
@@ -663,7 +681,7 @@
        // Check that each output keeps its value up to the third edge that samples its reset low
        note("edges at which the resets act");
        set_conditions(0, 0, 32'h0100_0000, 0);
-@@ -2350,7 +2810,7 @@
+@@ -2482,7 +2952,7 @@
        rst_core_n = 1;
        rst_cfg_n = 1;
        wait_out_of_reset();
@@ -672,7 +690,7 @@
        smoke_capture("after both resets");
      endtask
  
-@@ -2412,7 +2872,7 @@
+@@ -2544,7 +3014,7 @@
            if (axi_issued == axi_finished) first_cycle_reads++;
            read_reg_any(buffer_reg(2, slice), 0, 0);
            wait (sweep_reads_done == 1);
@@ -681,7 +699,7 @@
            if (k % 4 == 3) smoke_capture($sformatf("%s at cycle %0d of a buffer read", kinds[kind], k));
          end
          note($sformatf("%s: %0d of 24 reads after a reset started in its first clk_cfg cycle", kinds[kind],
-@@ -2453,7 +2913,7 @@
+@@ -2585,7 +3055,7 @@
              if (value[0] && xtrig_out_pulses != pulses + 1) fail("TRIG set without its xtrig_out pulse");
              disable_capture();
            end
@@ -690,7 +708,7 @@
            smoke_capture($sformatf("%s at cycle %0d after a trigger", kinds[kind], k));
          end
        end
-@@ -2578,7 +3038,7 @@
+@@ -2710,7 +3180,7 @@
        logic [31:0] value;
  
        // Check read-write fields
@@ -699,7 +717,7 @@
        fields.push_back('{REG_COND_START, 32'hFFFF_FFFF});
        fields.push_back('{REG_COND_STOP, 32'hFFFF_FFFF});
        fields.push_back('{REG_COND_HALT, 32'hFFFF_FFFF});
-@@ -2634,7 +3094,7 @@
+@@ -2766,7 +3236,7 @@
          write_reg(read_only[n], ~value, SLVERR);
          expect_reg(read_only[n], value, "read-only register after a refused write");
        end
@@ -708,7 +726,7 @@
  
        // Refuse partial strobes
        write_reg(REG_IRQ_ENABLE, 32'h6, SLVERR, 4'b0111);
-@@ -2677,7 +3137,7 @@
+@@ -2809,7 +3279,7 @@
        // Vary the handshake order
        axi_jitter = 1;
        for (int n = 0; n < 24; n++) begin
@@ -717,7 +735,7 @@
          write_reg(REG_IRQ_ENABLE, value);
          expect_reg(REG_IRQ_ENABLE, value, "IRQ_ENABLE with random handshake order");
        end
-@@ -2698,6 +3158,31 @@
+@@ -2830,6 +3300,31 @@
        disable_capture();
        clear_settings();
  
@@ -749,7 +767,7 @@
        // Capture after the traffic
        smoke_capture("capture after register traffic");
      endtask
-@@ -2864,6 +3349,10 @@
+@@ -2997,6 +3492,10 @@
        xtrig_out_pulses = 0;
        irq_may_be_high = 0;
        xtrig_out_previous = 0;
@@ -760,7 +778,7 @@
        watchdog_cycles = 400_000;
        axi_abort = 0;
        axi_jitter = 0;
-@@ -2871,6 +3360,7 @@
+@@ -3004,6 +3503,7 @@
        sweep_reads_done = 0;
        axi_handshake_time = 0;
        bvalid_edge_time = 0;

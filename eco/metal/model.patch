@@ -37,7 +37,7 @@
  
      // Encoder
      bit have_previous;
-@@ -159,16 +175,29 @@
+@@ -160,16 +176,29 @@
  
      function new();
        num_comparators = 8;
@@ -68,7 +68,7 @@
      function void clear_settings();
        cond_start = 0;
        cond_stop = 0;
-@@ -187,7 +216,7 @@
+@@ -188,7 +217,7 @@
        end
      endfunction
  
@@ -77,7 +77,7 @@
      function void core_reset();
        arm();
        state = STATE_DISABLED;
-@@ -289,11 +318,13 @@
+@@ -293,11 +322,13 @@
          halt = 1;
          last_halt_set = 1;
          halt_events++;
@@ -91,7 +91,7 @@
        end
  
        // Start and stop
-@@ -396,6 +427,7 @@
+@@ -400,6 +431,7 @@
          if (dropped < 16'hFFFF) dropped++;
          full = 1;
          full_events++;
@@ -99,7 +99,7 @@
          discarding = 1;
          finish_capture();
          return;
-@@ -441,7 +473,16 @@
+@@ -445,7 +477,16 @@
        mirror_time[address] = now;
        words_written++;
        write_ptr = (address + 1) % BUFFER_WORDS;
@@ -117,7 +117,7 @@
      endfunction
  
      // Pad and write the partial word
-@@ -452,6 +493,7 @@
+@@ -456,6 +497,7 @@
        if (!disabling) begin
          state = STATE_DONE;
          done_events++;
