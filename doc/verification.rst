@@ -46,7 +46,9 @@ Runs
    * - ``resets``
      - Each reset alone in mid-traffic, an access in the first ``clk_cfg`` cycle after each,
        a minimum-length core reset while ``core_halt`` is 1 at both ``clk_cfg`` phases, and
-       the edge at which each reset acts.
+       the edge at which each reset acts. A minimum-length configuration reset stops a
+       stop-mode capture whose last record does not fit, and ``STATUS``, ``DROPPED``,
+       ``WRITE_PTR`` and word 0 must show that record dropped whole.
    * - ``reset_sweep``
      - Minimum-length resets, alone and together, at every cycle of a buffer read and of an
        event between the clocks.
@@ -64,6 +66,11 @@ In every run, a capture that a write of ``ENABLE`` = 0 ends must end with the bu
 *keighley-trc interface*, section Sequencer (ENABLE latency), names for the edge at which
 BVALID rose, and after such a write in ARMED ``core_halt`` must fall exactly two cycles after
 that edge.
+
+A minimum-length reset holds ``rst_core_n`` low for 8 ``clk_core`` cycles and ``rst_cfg_n``
+for 5 ``clk_cfg`` cycles, in the bench and in the four-state reset simulation. Like the
+packer, the model decides accept and drop on the ``STOP_WHEN_FULL`` that the capture was armed
+with, so a configuration reset that clears the setting during the flush changes nothing.
 
 Beside the bench, ``make xcheck`` runs a four-state reset simulation of the RTL in which no
 control output may be unknown, and ``make scan-shift`` shifts a pattern through every chain
@@ -122,7 +129,7 @@ existing runs:
      - ``resets``
    * - Both resets, then a new wrap
      - ``resets``
-   * - A wrap at each of the third to sixth ``clk_cfg`` edges of a configuration reset of the
+   * - A wrap at each of the third to seventh ``clk_cfg`` edges of a configuration reset of the
        minimum length: ``WRAP`` 0 and ``irq`` 0 during and after the reset, and the next
        arming sets ``WRAP`` again
      - ``resets``
