@@ -904,12 +904,13 @@ Sources
   runs and every check, and adds the version and ``WRAP`` checks to existing runs.
 
 Start
-  ``runs/release-1.1-layouts.sha256`` holds the digests of the two routed DEFs of release 1.1
-  (``make layout-digest`` wrote it from the release build; the ECO rounds repaired nothing, so
-  both DEFs are the same file). The metal stage stops unless the 83.2 MHz DEF that it starts
-  from has that digest, and ``make metal-digest-broken`` sees the check fail on a copy with
-  one cell moved by one site. ``make layout-digest-check`` holds both rebuilt 1.1 layouts to
-  the digests in every sign-off run.
+  ``runs/release-1.5-layouts.sha256`` holds the digests of the two routed DEFs of the current
+  stepping (``make layout-digest`` writes it from the build of the release's commit; the ECO
+  rounds repair nothing, so both DEFs are the same file). The metal stage stops unless the
+  83.2 MHz DEF that it starts from has that digest, and ``make metal-digest-broken`` sees the
+  check fail on a copy with one cell moved by one site. ``make layout-digest-check`` holds
+  both rebuilt layouts to the digests in every sign-off run. The files of releases 1.1 and
+  1.3 stay in runs/ as their record.
 
 The change
   The difference between version 1 and version 2 is three registers of the ``clk_cfg``
@@ -926,27 +927,30 @@ The change
      * - Function
        - Spares
      * - Copy of ``STATUS.WRAPPED``, loaded every cycle, never cleared
-       - flop (c048)
+       - flop (c036)
      * - Wrap event: ``WRAPPED`` new, ``STOP_WHEN_FULL`` 0
-       - nor2 (c038), and2 (c028)
+       - nor2, and2 (c025)
      * - ``IRQ_STATUS[4]``: kept unless cleared by a write of 1, set by the event, cleared
          in reset
-       - or2, and2, nor2, flop (c027), nor2 (c028)
+       - or2, and2, nor2 (c023), flop (c022), nor2 (c012)
      * - ``IRQ_ENABLE[4]``: loaded by a write, cleared in reset
-       - mux2, and2, flop (c037)
+       - mux2, and2, flop (c035)
      * - ``irq``: the fifth cause joins the other four
-       - and2 (c038), or2 (c021)
+       - and2, or2 (c012)
      * - Read data bit 4: ``IRQ_STATUS[4]`` or ``IRQ_ENABLE[4]`` by address
-       - mux2 (c027), mux2 (c028), inv, and2 (c039)
+       - mux2 (c023), mux2 (c024), inv (c025), and2 (c024)
      * - ``ID`` read: bit 8 cleared, bit 9 set
-       - nand2, nor2, buf (c037), inv, and2 (c029), or2 (c039)
+       - buf (c023), inv, and2, or2 (c037)
 
-  That is 23 spares in 8 clusters: 6 and2, 4 nor2, 3 or2, 3 mux2, 2 inv, 1 nand2, 1 buf and
-  3 flip-flops. The enable is selected in c027, beside the ``nor2_1`` that decodes
-  ``IRQ_ENABLE``, and the ``ID`` decode is buffered, because their long branches loaded those
-  outputs past their slew and load limits (runs/, record 18). The three flip-flops are spares already on ``clk_cfg`` leaves (c027 on the
-  leaf of the other ``IRQ_STATUS`` bits, c037 and c048), so the clock tree is not touched and
-  no register changes domain. Each is stitched by metal into a ``clk_cfg`` chain between two
+  That is 21 spares in 8 clusters: 6 and2, 3 nor2, 3 or2, 3 mux2, 2 inv, 1 buf and 3
+  flip-flops. Each function's spares are taken near the registers that it serves, and the
+  second nor2 of ``IRQ_STATUS[4]`` and the ``irq`` terms beside the ``irq`` flip-flop, which
+  sits near its pin 290 um south of the register bank. The enable is selected in c023, beside
+  the gate that decodes ``IRQ_ENABLE``, and the ``ID`` read decode, which the synthesized
+  netlist already holds, is buffered there, because long branches loaded those outputs past
+  their slew and load limits (runs/, record 18). The three flip-flops are spares already on
+  ``clk_cfg`` leaves (c022, c035 and c036), so the clock tree is not touched and no register
+  changes domain. Each is stitched by metal into a ``clk_cfg`` chain between two
   neighbouring registers, with its scan enable from the same ``scan_en`` net as the register
   behind it. Their resets stay tied off, and they are cleared through their data, as the
   registers beside them are. No spare was missing from the clusters around the register
@@ -954,7 +958,7 @@ The change
 
 Metal stage
   ``make metal-eco`` moves the table's pins onto their nets in the DEF and takes the wires off
-  every changed net (54 nets, 23 of them new). In a separate session of the router, read from
+  every changed net (50 nets, 21 of them new). In a separate session of the router, read from
   that DEF, every other net is made special wiring with its shapes unchanged, its metal patches
   included, so that the router keeps its metal, and only the changed nets are routed. A signal
   net with wire over a pin of a changed net stays ordinary, so that the router may move it
