@@ -540,7 +540,7 @@ Structure
      * - Leaf
        - ``clkbuf_16`` above 12 registers, ``clkbuf_8`` up to 12
        - registers, spare flip-flops
-       - at most 20 registers within 200 um, or 260 um behind a bank gate
+       - at most 10 registers within 120 um, or 20 registers within 200 um behind a bank gate
 
   Each stage's loads are cut into clusters across the longer side of their bounding box, in
   the ratio of the clusters needed on either side, until every cluster meets the stage's
@@ -549,7 +549,9 @@ Structure
   leaves of their own, and the bank's clock gate is copied for every three of those leaves.
   Each copy shares the gate's enable and test enable, and stands in for a twig, so a gated
   subtree adds no stage. A gate drives leaf buffers and never registers, because its output
-  stage gave up to 266 ps of slew at tt on 10 registers in a trial (runs/, record 10). The SRAM
+  stage gave up to 266 ps of slew at tt on 10 registers in a trial (runs/, record 10). A bank's
+  leaf spans at most 200 um, because a ``clkbuf_16`` leaf of 16 registers over 228 um reached
+  165 ps at tt after routing (runs/, record 30). The SRAM
   clock gates stay in the 1.0 position beside their pins, because a gate west of the column
   would put 650 um of wire on a ``clk1`` pin, and hang on branches, so each SRAM clock pin is
   four stages and its gate from the port and is clocked a little before the registers, which

@@ -159,9 +159,10 @@ set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_leaf_limit 10
 set clock_leaf_span 120.0
 set clock_band_span 150.0
-# A bank's registers spread over up to 450 um, so its leaves may span more
+# A bank's registers spread over up to 450 um, so its leaves may span more than a register leaf, but a
+# clkbuf_16 leaf of 16 registers spanning 228 um reached 165 ps of clock pin slew at tt after routing
 set clock_gated_leaf_limit 20
-set clock_gated_leaf_span 260.0
+set clock_gated_leaf_span 200.0
 # A bank gate drives few leaves, whose buffers hold its weak output, and is copied for more
 set clock_gate_leaves 3
 set clock_twig_limit 8
