@@ -50,3 +50,8 @@ set strap_pitch_horizontal 54.4
 # no timing ECO to leave room for, and the routes and the last hold repair took up to 0.15 ns of the base's
 # slack, to which 0.1 ns is added for the difference between the router's parasitics and sign-off's
 set recovery_slack_floor 0.25
+
+# No congestion reserve on met2: on the mended netlist the route stage's global route left one track of
+# overflow in one gcell of the register bank, whose vertical tracks the band fills, and detailed routing
+# closes such single tracks, as the base's own reserves were set for
+set route_adjustments {met1 0.20 met2 0.0 met3-met5 0.0}
