@@ -151,6 +151,10 @@ Weaknesses of the version-2 bench:
 * The exact-edge check rests on identical captures wrapping at the same edge, which the bench
   checks, and on the read timing that the specification gives for ``STATUS`` and
   ``IRQ_STATUS``.
+* The check at the seventh edge of a minimum-length configuration reset rests on the
+  pipeline's timing: the last record or the flush sets ``WRAPPED`` in cycle 6 or 7, and both
+  are seen at that edge. The bench checks only that the last traced bundle completes word
+  1,023 and that ``WRAP`` and ``irq`` stay 0.
 
 Known weaknesses
 ----------------
@@ -190,9 +194,17 @@ because no test at the ports can reach it under what the specification fixes.
   ``ENABLE`` cannot stay 1 through a core reset either, because the configuration domain
   clears it, refuses a write that sets it, and clears it on its own reset. The ``resets`` run
   checks this case at both ``clk_cfg`` phases.
-* The specification does not fix the length of the flush after the last traced bundle, so
-  the disable sweep of the ``halts`` run takes it from the first step that sets
-  ``IRQ_STATUS.DONE``. It is 9 cycles in this RTL.
+* The disable sweep of the ``halts`` run takes the length of the flush after the last traced
+  bundle from the first step that sets ``IRQ_STATUS.DONE``, and does not hold it to the
+  specification's cycle 9 on its own.
+* In the ``resets`` case of a configuration reset that stops a stop-mode capture, the last
+  traced bundle's record is the one dropped, so the bench cannot see which bundle it was. The
+  case takes it from the reset timing of the specification. Over the seeds run, the stream
+  stood 76 to 100 bits short of the end of word 1,023 when the quiet run began; the shortest
+  gap that the case allows, 56 bits, never came up.
+* The other configuration-reset cases clear the model's settings after the flush, not at the
+  edge at which the RTL clears them. None of them puts a halt or trigger condition on the last
+  traced bundle, so a difference there would not show.
 * The workload run compares the final buffer and a sample of the words written during
   capture, not every word, because an AXI read takes about 24 core cycles.
 * The ``readback`` run assumes a fixed delay from the read handshake to the SRAM read, and
