@@ -55,3 +55,8 @@ set recovery_slack_floor 0.25
 # overflow in one gcell of the register bank, whose vertical tracks the band fills, and detailed routing
 # closes such single tracks, as the base's own reserves were set for
 set route_adjustments {met1 0.20 met2 0.0 met3-met5 0.0}
+
+# Register leaves without the slowest clock delay buffer: the derivative's tiny leaves near the south
+# pins took clkdlybuf4s50_1, whose output reached 0.250 ns at ss and 154.6 ps at tt after routing, and
+# a tighter slew bound for balancing (0.18 ns) left the two trees' means 0.228 ns apart
+set clock_register_leaf_sizes {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
