@@ -239,7 +239,7 @@ check-floorplan: build/stitch/$(DESIGN).def
 check-floorplan-routed: build/route/$(DESIGN).def
 	CHECK_DEF=$< $(OPENROAD) scripts/check_floorplan.tcl
 
-FLOORPLAN_FAULTS := sram pin cluster spare_input
+FLOORPLAN_FAULTS := sram pin cluster spare_input capture
 
 check-floorplan-broken: build/stitch/$(DESIGN).def
 	@mkdir -p build/check

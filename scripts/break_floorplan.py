@@ -153,7 +153,22 @@ def untie_spare(text):
     return text[:start] + nets + text[end:], f"{pin.group(1)}/{pin.group(2)} is moved from {tie.group(1)} to {signal.group(1)}"
 
 
-FAULTS = {"sram": mirror_sram, "pin": move_pin, "cluster": drop_cluster, "spare_input": untie_spare,
+def move_capture_flop(text, bit=80, dx_um=200.0):
+    start, end = section(text, "COMPONENTS")
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+) ;", text)
+    if not units:
+        sys.exit("break_floorplan: no UNITS line")
+    flop = rf"u_capture\.obs_trigger_q\\?\[{bit}\\?\]\$_DFF_P_"
+    place = re.compile(r"(^\s*- " + flop + r" \S+ [^;]*?\+ (?:PLACED|FIXED) \( )(-?\d+)( -?\d+ \) )", re.M)
+    match = place.search(text, start, end)
+    if not match:
+        sys.exit(f"break_floorplan: no placed capture flop of core_obs[{bit}] found")
+    x = int(match.group(2)) + round(dx_um * int(units.group(1)))
+    text = text[:match.start(2)] + str(x) + text[match.end(2):]
+    return text, f"the capture flop of core_obs[{bit}] is moved {dx_um} um east, away from its pin"
+
+
+FAULTS = {"sram": mirror_sram, "capture": move_capture_flop, "pin": move_pin, "cluster": drop_cluster, "spare_input": untie_spare,
           "edge": move_pin_edge, "swap": swap_srams}
 
 

@@ -203,21 +203,27 @@ for {set bit 0} {$bit < 160} {incr bit} {
     set previous_y $y0
 }
 expect {[llength $misplaced] == 0} "core_obs in bit order on $pin_layer_west in the middle $observation_span um of the west edge [lrange $misplaced 0 2]"
-set far {}
-for {set bit 0} {$bit < 160} {incr bit} {
-    lassign [pin_box "core_obs\[$bit\]"] layer x0 y0 x1 y1
-    set net [[$block findBTerm "core_obs\[$bit\]"] getNet]
+# Follow the input buffers and hold delay cells from each pin to the flops that capture it
+proc capture_loads {net} {
     set loads {}
     foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match *buf_* [[$inst getMaster] getName]]} {
-            foreach buffered [[[$inst findITerm X] getNet] getITerms] {
-                if {![$buffered isOutputSignal]} { lappend loads [$buffered getInst] }
-            }
+        set master [[$inst getMaster] getName]
+        if {[string match *diode* $master]} continue
+        if {[string match *buf_* $master] || [string match *dlygate* $master]} {
+            lappend loads {*}[capture_loads [[$inst findITerm X] getNet]]
         } else {
             lappend loads $inst
         }
     }
+    return $loads
+}
+
+set far {}
+for {set bit 0} {$bit < 160} {incr bit} {
+    lassign [pin_box "core_obs\[$bit\]"] layer x0 y0 x1 y1
+    set loads [capture_loads [[$block findBTerm "core_obs\[$bit\]"] getNet]]
     foreach flop $loads {
         lassign [$flop getLocation] x y
         if {abs($x - $x1) + abs($y - $y0) > 50 * $dbu} { lappend far [$flop getName] }
