@@ -75,7 +75,7 @@ chip's clock tree must hold it.
 Each clock port feeds a tree that is built inside the block, five stages deep to every
 register (*keighley-trc plan*, sections Clock trees and Release 1.3). The insertion delay below
 is the clock arrival at the block's registers, from the port, on the extracted routed block of
-release 1.3 (``make clock-report``, runs/, record 22). The registers of the ``core_obs``
+release 1.5 (``make clock-report``, runs/, record 30). The registers of the ``core_obs``
 capture band are clocked a little before the rest of ``clk_core`` and are given apart. The SRAM
 clock pins sit behind clock gates and are clocked before the registers.
 
@@ -88,38 +88,37 @@ clock pins sit behind clock gates and are clocked before the registers.
      - ``clk_cfg`` min to max (ns)
      - SRAM clock pins (ns)
    * - ss_100C_1v60, max RC
-     - 2.556 to 3.004 (mean 2.776)
-     - 2.551 to 2.627 (mean 2.590)
-     - 2.397 to 3.069 (mean 2.719)
-     - 2.298 to 2.815
+     - 2.546 to 3.043 (mean 2.788)
+     - 2.338 to 2.770 (mean 2.546)
+     - 2.329 to 3.153 (mean 2.772)
+     - 2.298 to 2.773
    * - tt_025C_1v80, nominal RC
-     - 1.400 to 1.660 (mean 1.529)
-     - 1.402 to 1.441 (mean 1.422)
-     - 1.343 to 1.711 (mean 1.489)
-     - 1.250 to 1.508
+     - 1.412 to 1.665 (mean 1.532)
+     - 1.286 to 1.516 (mean 1.397)
+     - 1.296 to 1.768 (mean 1.516)
+     - 1.238 to 1.491
    * - ff_n40C_1v95, min RC
-     - 0.914 to 1.087 (mean 1.001)
-     - 0.922 to 0.948 (mean 0.935)
-     - 0.893 to 1.141 (mean 0.982)
-     - 0.807 to 0.972
+     - 0.929 to 1.088 (mean 1.005)
+     - 0.851 to 0.995 (mean 0.921)
+     - 0.864 to 1.171 (mean 0.995)
+     - 0.799 to 0.966
 
 The ``clk_core`` means include the capture band. The means of the two trees lie within
-0.06 ns of each other at every corner (``clk_core`` later by 0.056 ns at ss, 0.040 ns at tt and
-0.018 ns at ff). The mean moves by 1.775 ns (``clk_core``) and 1.737 ns (``clk_cfg``) from ss to
-ff, which the chip's own tree has to track; release 1.1 moved by 1.67 and 1.66 ns, and release
-1.0 by 2.16 ns. The ss mean is 0.13 ns later than release 1.1's (2.643 and 2.596 ns), because
-the trees of release 1.3 are built for power. The chip's clock tree should treat each port as
-a sink with this delay behind it. The ECO revision and the metal revision keep the trees
-unchanged. Releases 1.1 and 1.2 (commits 9444084 and fcb6bfd) had 2.467 to 2.978 ns (mean
-2.643) and 2.487 to 2.941 ns (mean 2.596) at ss, and release 1.0 (commit 59d216b) 3.311 to
-3.626 ns (mean 3.448) and 3.317 to 3.460 ns (mean 3.396).
+0.02 ns of each other at every corner (``clk_core`` later by 0.017 ns at ss and tt and 0.010 ns
+at ff). The mean moves by 1.783 ns (``clk_core``) and 1.777 ns (``clk_cfg``) from ss to ff,
+which the chip's own tree has to track. The chip's clock tree should treat each port as a sink
+with this delay behind it. The ECO revision and the metal revision keep the trees unchanged.
+Release 1.3 and 1.4 (commits 0b5d341 and 6213aca) had means of 2.776 and 2.719 ns at ss,
+releases 1.1 and 1.2 (commits 9444084 and fcb6bfd) 2.643 and 2.596 ns, and release 1.0
+(commit 59d216b) 3.448 and 3.396 ns.
 
 The Liberty views carry the insertion delay in every arc from a clock port. For example the
 arc from ``clk_core`` to ``core_halt`` in the slow view (``keighley_trc_slow.lib``) of release
-1.3 gives a rise delay of 3.580 ns at a clock slew of 0 ns and the smallest load (1.2 fF), of
-which about 2.8 ns is the tree and the rest the flip-flop and the output buffer (release 1.1:
-3.463 ns, release 1.0: 4.154 ns). The views are written with the extracted parasitics read
-ahead of the constraints, as sign-off reads them (runs/, records 12 and 22):
+1.5 gives a rise delay of 3.905 ns at a clock slew of 0 ns and the smallest load (1.2 fF), of
+which about 2.8 ns is the tree and the rest the flip-flop and the output buffer (release 1.3:
+3.580 ns, release 1.1: 3.463 ns, release 1.0: 4.154 ns). The views are written with the
+extracted parasitics read ahead of the constraints, as sign-off reads them (runs/, records 12
+and 30):
 
 .. code-block:: text
 
@@ -129,7 +128,7 @@ ahead of the constraints, as sign-off reads them (runs/, records 12 and 22):
        related_pin : "clk_core";
        timing_type : rising_edge;
        cell_rise(template_5) {
-         values("3.58019,4.00425,4.80005,7.11578", ...
+         values("3.90547,4.32821,5.12895,7.42508", ...
 
 Both clocks are constrained with a 50% duty cycle. The read data of the buffer macros are
 captured half a ``clk_core`` cycle after its falling edge, so a large duty-cycle error at
@@ -319,9 +318,9 @@ metal-eco-check`` compare with the base.
      - 12.02 and 24.04 ns
    * - Cells
      - routed base database
-     - the same cells: the ECO rounds of release 1.1 found nothing to repair at 12.02 ns
-       (runs/, record 11). In release 1.0 one hold buffer was added and one buffer resized.
-     - the same cells and places as the ECO, with 23 spare cells joined to the logic by metal
+     - the same cells: the ECO rounds find nothing to repair at 12.02 ns (runs/, records 11
+       and 30). In release 1.0 one hold buffer was added and one buffer resized.
+     - the same cells and places as the ECO, with 21 spare cells joined to the logic by metal
    * - ``ID.VERSION``
      - 1
      - 1
@@ -353,7 +352,7 @@ chains by clock, at most 500 flops), traced again on its own netlist. Its hand-o
 ``build/handoff/100mhz`` after ``make handoff``.
 
 The grade's trees are built for skew at 10 ns, so its insertion delay differs from the base's
-(``make grade-checks``, clock report on the extracted routed grade, runs/, record 25):
+(``make grade-checks``, clock report on the extracted routed grade, runs/, record 30):
 
 .. list-table::
    :header-rows: 1
@@ -364,28 +363,28 @@ The grade's trees are built for skew at 10 ns, so its insertion delay differs fr
      - ``clk_cfg`` min to max (ns)
      - SRAM clock pins (ns)
    * - ss_100C_1v60, max RC
-     - 2.615 to 3.316 (mean 2.805)
-     - 2.523 to 2.719 (mean 2.611)
-     - 2.523 to 3.259 (mean 2.845)
-     - 2.372 to 2.934
+     - 2.576 to 3.031 (mean 2.781)
+     - 2.517 to 2.706 (mean 2.626)
+     - 2.445 to 3.220 (mean 2.851)
+     - 2.337 to 2.669
    * - tt_025C_1v80, nominal RC
-     - 1.452 to 1.854 (mean 1.546)
-     - 1.389 to 1.490 (mean 1.433)
-     - 1.367 to 1.827 (mean 1.540)
-     - 1.276 to 1.609
+     - 1.423 to 1.673 (mean 1.534)
+     - 1.384 to 1.485 (mean 1.439)
+     - 1.328 to 1.790 (mean 1.542)
+     - 1.265 to 1.453
    * - ff_n40C_1v95, min RC
-     - 0.949 to 1.200 (mean 1.008)
-     - 0.907 to 0.973 (mean 0.936)
-     - 0.902 to 1.209 (mean 1.011)
-     - 0.816 to 1.028
+     - 0.925 to 1.092 (mean 1.000)
+     - 0.905 to 0.969 (mean 0.940)
+     - 0.876 to 1.186 (mean 1.012)
+     - 0.815 to 0.937
 
 The ``clk_core`` means include the capture band. The means of the two trees lie within
-0.04 ns of each other at every corner (``clk_core`` earlier by 0.040 ns at ss, later by
-0.006 ns at tt, earlier by 0.003 ns at ff). The mean moves by 1.797 ns (``clk_core``) and
-1.834 ns (``clk_cfg``) from ss to ff, against 1.775 and 1.737 ns in the 80 MHz block. The
-largest clock pin slew is 0.210 ns at ss and 0.132 ns at tt. The arc from ``clk_core`` to
-``core_halt`` in the grade's slow view gives a rise delay of 3.929 ns at a clock slew of 0 ns
-and the smallest load (3.580 ns in the 80 MHz block).
+0.07 ns of each other at every corner (``clk_core`` earlier by 0.070 ns at ss, 0.007 ns at tt
+and 0.011 ns at ff). The mean moves by 1.781 ns (``clk_core``) and 1.839 ns (``clk_cfg``) from
+ss to ff, against 1.783 and 1.777 ns in the 80 MHz block. The largest clock pin slew is
+0.215 ns at ss and 0.134 ns at tt. The arc from ``clk_core`` to
+``core_halt`` in the grade's slow view gives a rise delay of 4.032 ns at a clock slew of 0 ns
+and the smallest load (3.905 ns in the 80 MHz block).
 
 Port budgets at 100 MHz, counted from the mean clock arrival at the grade's registers as in the
 80 MHz block:
@@ -459,7 +458,7 @@ handoff``.
      - at both ends of every horizontal strap, 27.2 um pitch
 
 Insertion delay of the derivative's trees (``make compact-checks``, clock report on the extracted
-routed block, runs/, record 27):
+routed block, runs/, record 30):
 
 .. list-table::
    :header-rows: 1
@@ -470,36 +469,37 @@ routed block, runs/, record 27):
      - ``clk_cfg`` min to max (ns)
      - SRAM clock pins (ns)
    * - ss_100C_1v60, max RC
-     - 2.402 to 3.107 (mean 2.765)
-     - 2.402 to 2.749 (mean 2.562)
-     - 2.435 to 3.188 (mean 2.801)
-     - 2.012 to 2.768
+     - 2.450 to 2.986 (mean 2.705)
+     - 2.382 to 2.690 (mean 2.578)
+     - 2.282 to 3.056 (mean 2.703)
+     - 2.174 to 2.614
    * - tt_025C_1v80, nominal RC
-     - 1.328 to 1.766 (mean 1.527)
-     - 1.328 to 1.511 (mean 1.409)
-     - 1.345 to 1.763 (mean 1.537)
-     - 1.099 to 1.547
+     - 1.363 to 1.685 (mean 1.496)
+     - 1.330 to 1.493 (mean 1.433)
+     - 1.251 to 1.688 (mean 1.479)
+     - 1.184 to 1.420
    * - ff_n40C_1v95, min RC
-     - 0.869 to 1.150 (mean 0.996)
-     - 0.869 to 0.990 (mean 0.921)
-     - 0.884 to 1.156 (mean 1.003)
-     - 0.711 to 0.995
+     - 0.899 to 1.101 (mean 0.977)
+     - 0.868 to 0.971 (mean 0.935)
+     - 0.822 to 1.118 (mean 0.964)
+     - 0.764 to 0.914
 
-The means of the two trees lie within 0.04 ns at every corner (``clk_core`` earlier by 0.036,
-0.010 and 0.006 ns at ss, tt and ff). The largest clock pin slew is 0.230 ns at ss and 0.142 ns
+The means of the two trees lie within 0.02 ns at every corner (``clk_core`` later by 0.002,
+0.017 and 0.013 ns at ss, tt and ff). The largest clock pin slew is 0.242 ns at ss and 0.146 ns
 at tt. The port budgets are the 80 MHz block's (section Port budgets), counted from the mean
 clock arrival at the derivative's registers, which lies within 0.09 ns of the base's at each
-corner (``clk_cfg`` 0.082 ns later at ss, ``clk_core`` 0.011 ns earlier). The derivative reads the base's metal description, so its spare clusters and the cells
+corner (``clk_core`` 0.083 ns and ``clk_cfg`` 0.069 ns earlier at ss). The derivative reads the
+base's metal description, so its spare clusters and the cells
 that version 2's change taps are the base's, by name; a metal revision of the derivative would
 still need its own routed change.
 
 Open items
 ----------
 
-Chip-level timing on these views has not been run. The block holds 94 clusters of spare cells
+Chip-level timing on these views has not been run. The block holds 86 clusters of spare cells
 (``spare_c*``, each with a tie cell ``spare_tie_c*``) and 1,400 pF of decap cells
 (``decap_*``) for later fixes; a metal-only change finds them by those names (*keighley-trc plan*, sections
-Decoupling cells and Spare cells). The metal revision of release 1.2 used 23 of the 752 spares. The Liberty views are OpenROAD timing
+Decoupling cells and Spare cells). The metal revision uses 21 of the 688 spares. The Liberty views are OpenROAD timing
 models of the routed block, whose arcs were not compared with flat timing of the block at a
 top level. The SRAM macros have a typical Liberty view only, so every figure that rests on
 their timing is an estimate.

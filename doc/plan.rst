@@ -1348,14 +1348,15 @@ Release 1.5: a compact derivative
 
 The cost-reduced instrument's chip leaves the trace unit a slot about as tall as it is wide,
 east of the core. Release 1.5 adds that derivative as a fifth level, ``keighley_trc_compact``:
-the base's synthesized netlist, byte for byte release 1.1's, laid out again from the floorplan
-on in at most 3.9 mm2. It keeps version 1's function, the base's clocks (12.5 and 25 ns, shift
-at 50 ns), modes, margins, port budgets and ports, each port's edge, layer and order, and the
-same eight macros. The four released levels stay exactly as releases 1.3 and 1.4 built them.
+the base's synthesized netlist laid out again from the floorplan on in at most 3.9 mm2. It
+keeps version 1's function, the base's clocks (12.5 and 25 ns, shift at 50 ns), modes,
+margins, port budgets and ports, each port's edge, layer and order, and the same eight macros.
+Release 1.5 also carries the packer's mend (see `Packer`_), so the RTL, the synthesized
+netlist and every level's layout are new, as the end of this section describes.
 
 What stays
   The netlist (the derivative runs no synthesis: ``make compact-synth`` copies the base's,
-  held to release 1.1's digest, with the synthesis stages that the equivalence reads), the scan
+  held to release 1.5's digest, with the synthesis stages that the equivalence reads), the scan
   architecture (16 chains by clock, at most 500 flops, stitched by placement), the decap plan's
   1,400 pF, the spare rule, the power grid's layers and widths, pin layers (met3 west, met2
   south) and the pin order within each group, every timing margin, and the tree rules (clock
@@ -1517,19 +1518,29 @@ Sign-off, hand-off and release
   stitched DEF. ``make handoff`` writes its netlist, GDS, LEF, Liberty, SPEF, SDC, and timing
   and IR reports into ``build/handoff/compact``.
 
-Released levels
-  The netlist keeps release 1.1's digest, the base and 83.2 MHz DEFs release 1.3's, the metal
-  revision's DEF and version-2 netlist release 1.3's, and the speed grade's routed DEF now has
-  a digest too (``runs/release-1.4-grade.sha256``, written by ``make grade-release-digest``
-  from the build of release 1.4's commit 6213aca). Each digest check is seen to fail once on
-  a layout with one cell moved by a site or a netlist with one gate a size larger.
+Mended stepping
+  The packer's mend changes the synthesized netlist (21,480 cells against 21,467), so every
+  level is laid out again from it with release 1.4's flow, except that a bank's clock leaves
+  are cut at 200 um (see `Clock trees`_), and that the derivative keeps no global-route reserve
+  on met2 and no ``clkdlybuf4s50_1`` on its register leaves, whose slow output gave 154.6 ps of
+  clock pin slew at tt near the south pins. The metal change's description names the nets and gates of the new netlist, found by
+  function, and takes its spares near the registers that each function serves in the new
+  layout (see `Release 1.2: a metal-only revision`_). The 83.2 MHz ECO needs no repair. The
+  digests of the new netlist, the base and 83.2 MHz DEFs, the metal revision's DEF and
+  version-2 netlist and the grade's DEF are in ``runs/release-1.5-*.sha256``, written by their
+  generators from the build; those of releases 1.1, 1.3 and 1.4 stay in runs/ as their record,
+  and each of those releases builds from its own commit. Each digest check is seen to fail
+  once on a layout with one cell moved by a site or a netlist with one gate a size larger.
 
 Result
-  The derivative routes in 3.841 mm2 with no overflow and meets every goal of the table above
-  but power: setup +0.562 ns at ss, hold +0.246 ns at ss and +0.053 ns at ff, IR drop 0.1835%,
-  DRC and LVS clean, 1,400 pF of decap and every register within 91.2 um of a spare cluster.
-  Its power of 60.864 mW stands in ``signoff/pending``, so its sign-off gives SIGNOFF OPEN
-  (runs/, record 28). The 3.7 mm2 aim is missed, for the reasons given under Trial and fixes.
-  ``make record`` on all five levels gave SIGNOFF PASS on the four released levels with
-  release 1.4's figures and SIGNOFF OPEN on the derivative (record 29); ``make release`` from a
-  clean checkout has not yet been run for release 1.5.
+  Sign-off with ``--record`` on the mended stepping (runs/, record 30) gives SIGNOFF PASS on
+  the base (+0.352 ns setup at ss, +0.051 ns hold at ff, 60.51 mW), the 83.2 MHz ECO
+  (+0.184 ns, 62.12 mW), the metal ECO (+0.183 ns) and the grade (+0.023 ns, 75.32 mW against
+  its 78.0 mW goal). The derivative routes in 3.841 mm2 with no overflow and meets every goal
+  of the table above but power: setup +0.602 ns at ss, hold +0.283 ns at ss and +0.051 ns at
+  ff, IR drop 0.159%, DRC and LVS clean, 1,400 pF of decap and every register within 92.2 um of
+  a spare cluster. Its power of 60.71 mW stands in ``signoff/pending``, so its sign-off gives
+  SIGNOFF OPEN. The locked limit is release 1.3's base figure, and the mended base draws
+  60.51 mW, so the derivative stands 0.20 mW above its own base. The 3.7 mm2 aim is missed,
+  for the reasons given under Trial and fixes. ``make release`` from a clean checkout has not
+  yet been run for release 1.5.

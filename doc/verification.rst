@@ -213,16 +213,18 @@ because no test at the ports can reach it under what the specification fixes.
 Results
 -------
 
-``make test`` at 2026-12-25 19:03 UTC passed lock, design, bench, coverage and mutants. The
-bench covers 100% of the RTL's lines (470 of 470) and 99.5% of its branches (188 of 189).
-The branch not reached is the scan-mode bypass of ``trc_reset_sync``, which the scan shift
-simulation exercises on the netlist.
+``make test`` on commit bf6f098 at 2026-12-27 passed lock, design, bench, coverage and
+mutants on both versions (the lock check in a worktree without the locked limits beside it
+reported N/A there; the sign-off runs of record 30 passed it). The bench covers 100% of the
+RTL's lines (473 of 473, 475 in version 2) and 99.5% of its branches (190 of 191). The branch
+not reached is the scan-mode bypass of ``trc_reset_sync``, which the scan shift simulation
+exercises on the netlist.
 
-The mutant check was run for each draw with ``signoff run signoff/keighley_trc.toml --only
-mutants`` at 2026-12-25, the default draw as part of that ``make test`` and again alone, and
-the others with ``--seed 2`` and ``--seed 3``. A mutant that a proof shows equivalent, or
-that sign-off sets aside because it changes only a RAM's idle pins or scan mode, is replaced
-by another.
+The mutant check was run for each draw with ``signoff run ... --only mutants``, the default
+draw as part of ``make test`` and the others with ``--seed 2`` and ``--seed 3``, on both
+versions. A mutant that a proof shows equivalent, or that sign-off sets aside because it
+changes only a RAM's idle pins or scan mode, is replaced by another. Version 2 gave the same
+counts in each draw.
 
 .. list-table::
    :header-rows: 1
@@ -244,20 +246,17 @@ by another.
      - 19 of 20 (1 set aside)
      - control mutant 99, the lost reset of the halt flag (above)
 
-With the kit's SRAM model and the earlier bench, draw 2 caught 29 of 30 and 19 of 20
+The default draw's control mutant 95, which changes the condition under which the packer
+loads its copy of ``STOP_WHEN_FULL``, is caught by the ``resets`` run.
+
+With the kit's SRAM model and an earlier bench, draw 2 caught 29 of 30 and 19 of 20
 (mutants 27 and 100 survived), and draw 3 caught 29 of 30 and 18 of 20 (mutants 5, 95 and 99
 survived). Mutants 27 and 95, which remove or invert the hold of a readback that meets a
 write to the same row, now fail the ``readback`` run on the SRAM model's unknown word.
 Mutants 100 and 5, which clear ``core_halt`` one cycle late when a capture ends, now fail the
 disable sweep of the ``halts`` run.
 
-The gate-level runs (``--only gatesim``) at 2026-12-25 passed every run on the synthesized and
-the routed netlist from all four starts with the project's SRAM model. ``make xcheck`` passed
-its three cases, and the scan shift simulation, run with the commands of ``make scan-shift``
-on the routed netlist of that day, passed all 16 chains.
-
-``make test`` on a clean clone of commit ebc8ae0 at 2026-12-26 11:35 UTC also ran version 2
-(``make test-metal``): lock, design, bench and coverage passed, with 100% of the lines (472 of
-472) and 99.5% of the branches (188 of 189), the same branch left as in version 1. Its mutant
-draws caught 30 of 30 and 20 of 20 (default), 30 of 30 and 20 of 20 (draw 2), and 30 of 30 and
-19 of 20 (draw 3), where the survivor is the halt-flag reset above.
+Each level's sign-off in record 30 ran the gate-level runs (``gatesim``) on its synthesized
+and routed netlists and passed them. ``make xcheck`` passed its three cases, and ``make
+scan-shift`` passed all 16 chains on the routed netlists of the base, the 83.2 MHz revision
+and the metal revision (runs/, record 30).

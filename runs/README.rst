@@ -326,3 +326,15 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - as runs 25 and 28
      - as runs 25 and 28
+   * - `30 <30-release-1.5-mend.rst>`_
+     - 1e89fa8 to 4b9e642
+     - the packer's mend laid out on the five levels: four builds, the metal description
+       resolved again, bank leaves at 200 um; sign-off with --record: SIGNOFF PASS on the
+       base, ECO, metal ECO and grade, SIGNOFF OPEN on the derivative (power pending)
+     - +0.352 (base), +0.184 (ECO), +0.183 (metal ECO), +0.023 (grade), +0.602 (derivative)
+     - 0.00
+     - +0.273 (ss), +0.048 to +0.062 (ff), base to metal ECO
+     - 0
+     - 0
+     - 21,480 synthesized, 28,452 placed (base)
+     - as runs 26 and 28

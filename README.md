@@ -14,46 +14,59 @@ derivative, `keighley_trc_compact`, in a third less area.
 
 ## Release 1.5 (in progress)
 
-Release 1.5 adds a fifth level, the compact derivative `keighley_trc_compact`: the 80 MHz
-block's synthesized netlist, byte for byte release 1.1's, laid out again with the SRAMs in two
-columns of four along the east edge (bank 0 in the inner column, bank 1 in the outer one, a
-slice in each row), in 1,961.44 x 1,958.40 um (3.841 mm2 against the base's 5.868 mm2), with
-the base's clocks, ports, pin edges, layers and order. It runs the flow in its own workspace and
-build folder (`build/compact`) with `derivative/compact/settings.tcl`, which keeps placement
-out of the array's channels, gap and east strip, spaces the met5 straps at 54.4 um and puts the
-south pin groups under the logic band (runs/, record 27). The four released levels are
-unchanged: every digest of releases 1.1, 1.3 and 1.4 matches, the speed grade's routed DEF now
-included (`runs/release-1.4-grade.sha256`). `make record` on all five levels (run 29) gave
-SIGNOFF PASS on the four released levels and SIGNOFF OPEN on the derivative, and wrote the same
-figures to `runs/signoff.csv` as the derivative's own record run (run 28) and release 1.4's.
-`make release` from a clean checkout has not been run for release 1.5 yet, so release 1.4 is
-the latest release.
+Release 1.5 mends the stop mode and adds a fifth level. A reset of the configuration domain
+alone that stopped a stop-mode capture near the end of the buffer let the flush pack its last
+record as in ring mode, over word 0: the packer now keeps the `STOP_WHEN_FULL` that it loads at
+arm, and the least length of `rst_cfg_n` is 5 `clk_cfg` cycles (`doc/interface.rst`, Clocks
+and resets). The mended RTL gives a new synthesized netlist (21,480 cells), so every level is
+laid out again from it with the flow of release 1.4, bank clock leaves cut at 200 um instead
+of 260 um (a wider leaf reached 165 ps of clock pin slew at tt), and the metal change's
+description resolved against the new netlist and layout (21 spares in 8 clusters). The 83.2 MHz
+ECO again needs no repair. The five levels' digests are in `runs/release-1.5-*.sha256`;
+those of releases 1.1, 1.3 and 1.4 stay in runs/ as their record, and each of those releases
+builds from its own commit (9444084, 0b5d341, 6213aca), with the scripts and the metal
+description of that commit. Sign-off with `--record` (run 30) gave SIGNOFF PASS on the base,
+the 83.2 MHz ECO, the metal ECO and the 100 MHz grade, and SIGNOFF OPEN on the derivative,
+whose power misses its locked limit. `make release` from a clean checkout has not been run for
+release 1.5 yet, so release 1.4 is the latest release.
 
-**The derivative is not signed off.** Its power at the workload is 60.86 mW against its locked
-limit of 59.54 mW after three attempts (record 27), and the miss stands in `signoff/pending`, so
-its sign-off gives SIGNOFF OPEN. Every other goal of the derivative is met.
+The fifth level is the compact derivative `keighley_trc_compact`: the 80 MHz block's
+synthesized netlist laid out again with the SRAMs in two columns of four along the east edge
+(bank 0 in the inner column, bank 1 in the outer one, a slice in each row), in 1,961.44 x
+1,958.40 um (3.841 mm2 against the base's 5.868 mm2), with the base's clocks, ports, pin
+edges, layers and order. It runs the flow in its own workspace and build folder
+(`build/compact`) with `derivative/compact/settings.tcl`, which keeps placement out of the
+array's channels, gap and east strip, spaces the met5 straps at 54.4 um, puts the south pin
+groups under the logic band (runs/, record 27), keeps no global-route reserve on met2 and no
+`clkdlybuf4s50_1` on its register leaves (record 30).
 
-| Goal of the compact derivative | Goal | Derivative (run 28) | Result |
+**The derivative is not signed off.** Its power at the workload is 60.71 mW against its locked
+limit of 59.54 mW, which is release 1.3's base figure. The mended base itself draws 60.51 mW, so
+the limit no longer holds the derivative to its own base; the miss stands in `signoff/pending`
+with that reason, and the derivative's sign-off gives SIGNOFF OPEN. Every other goal of the
+derivative is met.
+
+| Goal of the compact derivative | Goal | Derivative (run 30) | Result |
 |---|---|---|---|
-| Setup at ss with OCV, `func` at 12.5 and 25 ns, and `shift` | slack >= 0, TNS 0 | +0.562 ns, +20.545 ns, TNS 0 | met |
-| Hold at ss and ff, both modes | slack >= 0 | +0.246 ns, +0.053 ns | met |
+| Setup at ss with OCV, `func` at 12.5 and 25 ns, and `shift` | slack >= 0, TNS 0 | +0.602 ns, +20.785 ns, TNS 0 | met |
+| Hold at ss and ff, both modes | slack >= 0 | +0.283 ns, +0.051 ns | met |
 | Die area | at most 3.9 mm2, aiming at 3.7 mm2 | 3,841,284 um2 (1,961.44 x 1,958.40 um) | met; aim missed |
-| Global-route overflow; DRC, LVS | none; clean | 0 tracks; clean (DRC 1,035 s, LVS 644 s) | met |
-| Power at the workload (sign-off `power_mw`) | at most 59.54 mW, aiming at 58.5 mW | 60.864 mW | missed, pending |
-| Static IR drop per rail, macros at 2.5 mW | at most 3% | 0.1835% (3.303 mV) | met |
+| Global-route overflow; DRC, LVS | none; clean | 0 tracks; clean (DRC 1,273 s, LVS 797 s) | met |
+| Power at the workload (sign-off `power_mw`) | at most 59.54 mW, aiming at 58.5 mW | 60.706 mW (the mended base 60.509 mW) | missed, pending |
+| Static IR drop per rail, macros at 2.5 mW | at most 3% | 0.159% (2.87 mV) | met |
 | Ports and directions; pin edges, layers and order; macro masters and count | the 80 MHz block's | equal (`make compact-compare`) | met |
 | Each macro's bank and slice by row and column | as planned | as planned | met |
-| Decap; spare clusters | 1,400 pF; every register within 100 um of one | 1,400.02 pF; 87 clusters, farthest register 91.2 um | met |
+| Decap; spare clusters | 1,400 pF; every register within 100 um of one | 1,399.99 pF; 89 clusters, farthest register 92.2 um | met |
 | Records per cycle; halt latency | 1.0; 4 cycles, 3 through `xtrig_in` | 1.0; 3 to 4 | met |
-| Max transition; clock pin slew | 1.5 ns; 150 ps at tt and the project's rule at ss | passed; 142 ps at tt, 0.230 ns at ss (base 0.224 ns) | met |
+| Max transition; clock pin slew | 1.5 ns; 150 ps at tt and the project's rule at ss | passed; 146.2 ps at tt, 0.242 ns at ss (base 0.226 ns) | met |
 
 The 3.7 mm2 aim is missed: a die of 3.80 mm2 left 2 tracks of overflow in the logic band, one of
 3.75 mm2 had no room for compact spare clusters, and one of 3.70 mm2 overflowed by 3,769 tracks
-(record 27). The power misses by 1.33 mW against the base: the repair buffers on the nets that
-cross the inner column to the outer one draw 0.67 mW more, the trees 0.33 mW and the data logic
-0.30 mW (record 28).
+(record 27). Against the mended base the derivative draws 0.20 mW more: its trees draw
+0.38 mW less, while the repair buffers on the nets that cross the inner column to the outer one
+draw 0.40 mW more and the data logic 0.16 mW more (record 30).
 
-<img src="runs/28-compact-routed.png" alt="routed layout of the compact derivative" height="400"> <img src="runs/27-trial-congestion.png" alt="routing congestion of the first trial placement" height="400">
+<img src="runs/30-compact-routed.png" alt="routed layout of the compact derivative" height="400"> <img src="runs/27-trial-congestion.png" alt="routing congestion of the first trial placement" height="400">
 
 ## Release 1.4
 
@@ -123,30 +136,31 @@ hold buffers end at the event counters, on paths from `clk_cfg` bank registers t
 where the check between the clocks carries 0.15 ns of uncertainty. Nineteen builds tried
 leaf size, balancing aim, band structure, clock delay buffers and stage slew (record 21).
 
-| Target | Limit | 1.3 base | 1.3 ECO | 1.3 metal ECO | 1.4 100 MHz grade | 1.5 compact derivative | 1.2 base, ECO, metal ECO | Runs |
+| Target | Limit | Base | 83.2 MHz ECO | Metal ECO | 100 MHz grade | Compact derivative | 1.4 base, ECO, metal ECO, grade | Runs |
 |---|---|---|---|---|---|---|---|---|
-| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO; 10 and 20 ns for the grade | 12.5, 25 ns | 12.02, 24.04 ns | 12.02, 24.04 ns | 10, 20 ns | 12.5, 25 ns | same | 22, 23, 25, 26, 28 |
-| Setup at ss_100C_1v60 with OCV | slack >= 0 | +1.290 ns, TNS 0 | +0.899 ns, TNS 0 | +0.901 ns, TNS 0 | +0.081 ns, TNS 0 | +0.562 ns, TNS 0 | +2.014, +1.846, +1.846 ns | 22, 23, 25, 26, 28 |
-| Hold at ss, at ff | slack >= 0 | +0.333, +0.049 ns | +0.333, +0.049 ns | +0.333, +0.050 ns | +0.290, +0.052 ns | +0.246, +0.053 ns | +0.264, +0.052 ns; metal +0.266, +0.052 ns | 22, 23, 25, 26, 28 |
-| Cells added, removed, resized or moved | 0 for the metal ECO; at most 3% for the timing ECO | | 0 of 28,707 | 0, 0, 0, 0; 62 nets rerouted | | | 0 of 28,758; metal 58 nets | 22, 23 |
-| Layers below `mcon` against the 83.2 MHz revision | equal | | | equal (25 layers) | | | equal | 22, 23 |
-| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | 45.7% placed, 45.8% routed | same | same cells | 45.5% placed, 45.96% routed | 69.1% placed, 69.3% routed (goal 69%) | 46.0% routed | 22, 24, 25, 26, 28 |
-| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | same | 3,841,284 um2 (limit 3,900,000) | same | 22, 25, 26, 28 |
-| Static IR drop per rail | 3% | 0.070% (1.27 mV) | 0.073% (1.31 mV) | 0.073% (1.31 mV) | 0.0925% (1.665 mV), SRAMs at 3.125 mW | 0.1835% (3.303 mV) | 0.073%, 0.076%, 0.076% | 22, 23, 25, 26, 28 |
-| Power, full-rate workload | none; at most 78.0 mW for the grade | 59.54 mW | 61.11 mW | 61.12 mW | 76.39 mW | 60.86 mW (limit 59.54 mW, missed) | 60.86, 62.49, 62.49 mW | 22, 23, 25, 26, 28 |
-| Decap, spare cells | none | 1,400.0 pF; 94 clusters of 9 cells | same | 23 of 752 spares in use | 1,400 pF; 94 clusters, none in use | 1,400.0 pF; 87 clusters | same | 22, 25, 26, 28 |
-| DRC, LVS, antennas | clean | clean (DRC 1,730 s, LVS 991 s) | clean (1,764 s, 1,041 s) | clean (1,815 s, 1,111 s) | clean (2,139 s, 1,192 s; run 26: 1,942 s, 1,190 s) | clean (1,035 s, 644 s) | clean | 22, 23, 25, 26, 28 |
-| Sustained trace rate | 1.0 record per cycle | 1.0 | same RTL | 1.0 | 1.0 | 1.0 | 1.0 | 22, 25, 28 |
-| Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | same RTL | same | same RTL; the bench's 3 to 4 | same RTL; the bench's 3 to 4 | same | 14, 18, 25, 28 |
-| Size | 46,000 cells | 21,467 after synthesis | same netlist | 21,443 after synthesis of version 2 | 21,477 after synthesis at 10 ns | the base's netlist | same | 22, 25, 28 |
+| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO; 10 and 20 ns for the grade | 12.5, 25 ns | 12.02, 24.04 ns | 12.02, 24.04 ns | 10, 20 ns | 12.5, 25 ns | same | 30 |
+| Setup at ss_100C_1v60 with OCV | slack >= 0 | +0.352 ns, TNS 0 | +0.184 ns, TNS 0 | +0.183 ns, TNS 0 | +0.023 ns, TNS 0 | +0.602 ns, TNS 0 | +1.290, +0.899, +0.901, +0.081 ns | 26, 30 |
+| Hold at ss, at ff | slack >= 0 | +0.273, +0.051 ns | +0.273, +0.051 ns | +0.273, +0.048 ns | +0.276, +0.051 ns | +0.283, +0.051 ns | +0.333, +0.049; metal +0.050; grade +0.290, +0.052 ns | 26, 30 |
+| Cells added, removed, resized or moved | 0 for the metal ECO; at most 3% for the timing ECO | | 0 of 28,452 | 0, 0, 0, 0; 54 nets rerouted | | | 0 of 28,707; metal 62 nets | 26, 30 |
+| Layers below `mcon` against the 83.2 MHz revision | equal | | | equal (25 layers) | | | equal | 26, 30 |
+| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | 45.9% placed, 45.8% routed | same | same cells | 45.93% routed | 69.3% routed (goal 69%) | 45.8% routed; grade 45.96% | 26, 30 |
+| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | same | 3,841,284 um2 (limit 3,900,000) | same | 30 |
+| Static IR drop per rail | 3% | 0.072% (1.30 mV) | 0.075% (1.35 mV) | 0.075% (1.35 mV) | 0.089% (1.59 mV), SRAMs at 3.125 mW | 0.159% (2.87 mV) | 0.070%, 0.073%, 0.073%, 0.0925% | 26, 30 |
+| Power, full-rate workload | none; at most 78.0 mW for the grade, 59.54 mW for the derivative | 60.51 mW | 62.12 mW | 62.13 mW | 75.32 mW | 60.71 mW (limit 59.54 mW, missed) | 59.54, 61.11, 61.12, 76.39 mW | 26, 30 |
+| Decap, spare cells | none | 1,399.99 pF; 86 clusters of 8 spares | same | 21 of 688 spares in use | 1,400.01 pF; 90 clusters, none in use | 1,399.99 pF; 89 clusters, none in use | 1,400 pF; 94 clusters, metal 23 in use | 26, 30 |
+| DRC, LVS, antennas | clean | clean (DRC 2,386 s, LVS 1,515 s) | clean (2,503 s, 1,548 s) | clean (2,465 s, 1,586 s) | clean (2,519 s, 1,388 s) | clean (1,273 s, 797 s) | clean | 26, 30 |
+| Clock pin slew at tt | 150 ps | 140.2 ps | same | same | 133.9 ps | 146.2 ps | 131.97 to 142 ps | 26, 30 |
+| Sustained trace rate | 1.0 record per cycle | 1.0 | same RTL | 1.0 | 1.0 | same RTL | 1.0 | 30 |
+| Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | same RTL | same | same RTL | same RTL | same | 30 |
+| Size | 46,000 cells | 21,480 after synthesis | same netlist | 21,481 after synthesis of version 2 | 21,532 after synthesis at 10 ns | the base's netlist | 21,467; version 2 21,443; grade 21,477 | 26, 30 |
 
 Mutant draws: on version 1 the default draw and draw 2 catch 30 of 30 mutants and 20 of 20
 control mutants, and draw 3 catches 30 of 30 and 19 of 20; version 2 gives the same counts in
-each draw. The survivor is explained in `doc/verification.rst`. The grade's sign-off runs the
-default draw on the same RTL: 30 of 30 and 20 of 20, with 470 of 470 lines and 188 of 189
-branches covered (runs 25, 26).
+each draw. The survivor is explained in `doc/verification.rst`. Each level's sign-off runs the
+default draw on its RTL: 30 of 30 and 20 of 20, with 473 of 473 lines (475 in version 2) and 190 of 191 branches
+covered (run 30).
 
-<img src="runs/22-routed.png" alt="routed layout of release 1.3" height="400"> <img src="runs/18-metal-change.png" alt="the nets of the metal change" height="400"> <img src="runs/25-grade-routed.png" alt="routed layout of the 100 MHz grade" height="400">
+<img src="runs/30-routed.png" alt="routed layout of release 1.5" height="400"> <img src="runs/30-metal-change.png" alt="the nets of the metal change" height="400"> <img src="runs/30-grade-routed.png" alt="routed layout of the 100 MHz grade" height="400">
 
 ## Using it
 
@@ -158,7 +172,7 @@ flow scripts' platforms.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks on the RTL of both versions, with the other two mutant draws of version 2 |
-| `make ci` | `make test`, then synthesis through placement with the floorplan, equivalence and early sign-off checks, the early sign-off check on the grade's synthesized netlist, and the derivative through scan stitching with its floorplan check, that check's failure on a broken floorplan, and the early sign-off check on its stitched DEF (CI time in run 28) |
+| `make ci` | `make test`, then synthesis through placement with the floorplan, equivalence and early sign-off checks, the early sign-off check on the grade's synthesized netlist, and the derivative through scan stitching with its floorplan check, that check's failure on a broken floorplan, and the early sign-off check on its stitched DEF (CI time in run 30) |
 | `make place` | Synthesis, floorplan, pins, power grid, scan flop swap and placement into `build/` |
 | `make route`, `make gds`, `make views` | The base to the routed database, its GDS, and its abstract, netlist, SDC, SPEF and Liberty |
 | `make eco` | The timing ECO rounds at 12.02 ns on the routed base, and the ECO's GDS and views |
@@ -171,12 +185,12 @@ flow scripts' platforms.
 | `make grade-path-groups PATH_STAGE=place` | The grade's setup slack by path group with the worst 20 paths of each (also `cts`, `grt`, `route`) |
 | `make compact`, `make compact-checks`, `make compact-signoff`, `make compact-handoff` | The compact derivative to GDS and views in `build/compact`, from the base's netlist; its floorplan, pin, scan, clock, shift, equivalence and decap checks and its comparison with the base; its sign-off; its hand-off views in `build/handoff/compact` |
 | `make compact-path-groups PATH_STAGE=place`, `make compact-track-budget PATH_STAGE=place`, `make compact-congestion` | The derivative's setup slack by path group, the routing tracks free across the inner column's west edge against the nets that cross it, and the congestion map of its placement |
-| `make grade-release-digest-check` | The grade's routed DEF against release 1.4's digest |
-| `make metal-release-digest-check` | The metal layout and the version-2 netlist against release 1.3's digests |
+| `make grade-release-digest-check` | The grade's routed DEF against release 1.5's digest |
+| `make metal-release-digest-check` | The metal layout and the version-2 netlist against release 1.5's digests |
 | `make handoff` | Each revision's netlist, GDS, LEF, Liberty, SPEF, SDC, timing and IR reports into `build/handoff/` |
 | `make metal-eco-check`, `make equivalence-metal` | The metal revision's instances, macros, supply wiring and masks against the 83.2 MHz revision, its floorplan and scan checks, and the proof of its routed netlist against the version-2 RTL |
 | `make power-breakdown` | The base's power at the workload by class, from the instance table of the last sign-off run |
-| `make netlist-digest-check`, `make layout-digest-check` | The synthesized netlist against release 1.1's digest, and the two routed layouts against this stepping's |
+| `make netlist-digest-check`, `make layout-digest-check` | The synthesized netlist and the two routed layouts against release 1.5's digests |
 | `make clock-report`, `make decap-report` | Insertion delay, skew and clock pin slew of both trees at every corner; decap cells, capacitance, leakage and plain sites, with a picture |
 | `make timing-compare` | The router's worst setup and hold per mode and corner against sign-off's, on sign-off's parasitics |
 | `make eco-trial`, `make eco-trial-dense` | One ECO round on the base with the hold margin raised to 0.15 ns, and the same with decap in every plain site, which must clear decap under its new cells |
@@ -208,16 +222,17 @@ two trial ECO rounds at a raised hold margin, the second with decap in every pla
 equivalence proof of the routed base netlist from a reset (`make equivalence-routed`), and for
 the metal revision the start digest, the connection table generated from its description, the
 mask comparison, the checks with its spares in use and the proof of its routed netlist against the
-version-2 RTL, the synthesized netlist against release 1.1's digest, the layouts against this
-stepping's digests, and the base's power by class, each seen to fail on a broken input. On the 100 MHz grade it runs the floorplan, pin and scan check, the comparison of
+version-2 RTL, the synthesized netlist and the layouts against release 1.5's digests, and the
+base's power by class, each seen to fail on a broken input. On the 100 MHz grade it runs the
+floorplan, pin and scan check, the comparison of
 its outline, pins, macros and supply wiring with the base (seen to fail on a moved pin), the
 clock report at every corner, the shift simulation through every chain, the equivalence of its
 routed netlist with the RTL and its power by class; the metal layout and version-2 netlist are
-held to release 1.3's digests (seen to fail on a moved cell and a resized gate). On the
+held to release 1.5's digests (seen to fail on a moved cell and a resized gate). On the
 compact derivative it runs the floorplan, pin and scan check against the derivative's own
 targets (seen to fail on four broken floorplans), the comparison with the base of ports, pin
 edges, layers and order, macro masters and each macro's bank and slice by row and column (seen
 to fail on a pin moved to another edge and on two macros swapped), the clock report at every
 corner, the shift simulation through every chain, the equivalence of its routed netlist with
 the RTL, the decap report and its power by class against the base's; the grade's routed DEF is
-held to release 1.4's digest (seen to fail on a moved cell).
+held to release 1.5's digest (seen to fail on a moved cell).
