@@ -238,7 +238,8 @@ base, and the derivative's checks and comparison (89 clusters, farthest register
 The floorplan check's capture flop distance now follows hold delay cells: on the derivative it
 had failed on ``hold9117``, a hold cell 50 um from ``core_obs`` in front of flops within reach.
 
-``.ci/run`` with an empty HOME on a clean clone of commit 4b9e642 passed in 829 s.
+``.ci/run`` with an empty HOME on clean clones passed on commit 4b9e642 in 829 s and on commit
+95ffc85, which adds the floorplan check's capture fault, in 754 s.
 
 What failed or went unchecked
 -----------------------------
