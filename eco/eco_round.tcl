@@ -113,13 +113,16 @@ if {[info exists ::env(ECO_BALANCE)] && $::env(ECO_BALANCE) && $round == 1} {
         balance_tree $clock "eco round $round"
     }
     resize_balance_buffers "eco round $round"
+    if {$clock_routed_gap > 0} {
+        set balanced [add_balance_buffers "eco round $round" $clock_routed_gap]
+    }
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $placed_before $name] && [[$inst getMaster] getName] ne [lindex [dict get $placed_before $name] 0]} {
             incr balanced
         }
     }
-    stage_banner "eco round $round: $balanced clock tree cells resized"
+    stage_banner "eco round $round: $balanced clock tree cells added or resized"
 }
 
 set before [mode_figures]

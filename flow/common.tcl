@@ -225,3 +225,50 @@ proc resize_balance_buffers {stage} {
         stage_banner [format "%s: %s as %s, clk_core now %.3f ns after clk_cfg" $stage [get_full_name $buffer] $best_cell $gap]
     }
 }
+
+# Put a balance buffer at the early tree's port, one at a time, while the mean arrivals of the two trees at the
+# slow corner lie more than limit apart and a buffer brings them closer
+# Resizing the buffers that the tree stage put in moves a tree by a few tens of ps only, and routing can move
+# the trees apart by more than that.
+proc add_balance_buffers {stage limit} {
+    set added 0
+    foreach buffer [get_cells -quiet clk_*_balance*] {
+        unset_dont_touch $buffer
+    }
+    set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
+    while {abs($gap) > $limit} {
+        set early [expr {$gap > 0 ? "clk_cfg" : "clk_core"}]
+        set best_cell ""
+        set best_gap $gap
+        foreach cell $::clock_balance_buffers {
+            set buffer [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports $early]] \
+                -buffer_name ${early}_balance -net_name ${early}_balance_net]
+            set trial_gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
+            set inst [sta::sta_to_db_inst $buffer]
+            set input [[$inst findITerm A] getNet]
+            set output [[$inst findITerm X] getNet]
+            foreach iterm [$output getITerms] {
+                if {[$iterm getInst] eq $inst} continue
+                $iterm disconnect
+                $iterm connect $input
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            if {abs($trial_gap) < abs($best_gap)} {
+                set best_cell $cell
+                set best_gap $trial_gap
+            }
+        }
+        if {$best_cell eq ""} break
+        set buffer [insert_buffer -buffer_cell $best_cell -net [get_nets -of_objects [get_ports $early]] \
+            -buffer_name ${early}_balance -net_name ${early}_balance_net]
+        incr added
+        set gap [expr {[mean_clock_arrival clk_core slow] - [mean_clock_arrival clk_cfg slow]}]
+        stage_banner [format "%s: balance buffer %s (%s) on %s, clk_core now %.3f ns after clk_cfg" $stage \
+            [get_full_name $buffer] $best_cell $early $gap]
+    }
+    foreach buffer [get_cells -quiet clk_*_balance*] {
+        set_dont_touch $buffer
+    }
+    return $added
+}

@@ -156,8 +156,10 @@ set array_margin_keepout {}
 # within a span in um (keighley-trc plan, Release 1.3)
 set clock_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_4
-set clock_leaf_limit 10
-set clock_leaf_span 120.0
+# Register leaves of 12 within 140 um: a fifth fewer leaf buffers and an eighth fewer twigs than leaves of
+# 10 within 120 um, whose buffers drew 8% more inside power for 1% less leaf switching (runs/, record 31)
+set clock_leaf_limit 12
+set clock_leaf_span 140.0
 set clock_band_span 150.0
 # A bank's registers spread over up to 450 um, so its leaves may span more than a register leaf, but a
 # clkbuf_16 leaf of 16 registers spanning 228 um reached 165 ps of clock pin slew at tt after routing
@@ -167,9 +169,12 @@ set clock_gated_leaf_span 200.0
 set clock_gate_leaves 3
 set clock_twig_limit 8
 set clock_twig_span 350.0
+# Branches within 700 um and trunks of up to 4 keep the SRAM clock gates north of the logic, which lie
+# 470 um apart along the column, off branches of their own, and about halve the long trunk nets from the
+# root (runs/, record 31)
 set clock_branch_limit 6
-set clock_branch_span 500.0
-set clock_trunk_limit 3
+set clock_branch_span 700.0
+set clock_trunk_limit 4
 set clock_trunk_span 1500.0
 set clock_trunk_pull 0.8
 # Sizes that balancing may give each stage. A bank's leaf of more than clock_leaf_small registers keeps a
@@ -210,6 +215,10 @@ set clock_balance_delay_buffers {}
 set clock_balance_stages 12
 # A balance buffer must bring the trees at least this much closer, in ns, or the balancing stops
 set clock_balance_step 0.01
+# Trees that routing leaves further apart than this at ss, in ns, get another balance buffer in the first
+# repair round after routing; it lies 0.02 ns inside the clock report's 0.1 ns for the hold buffers of the
+# rounds that follow
+set clock_routed_gap 0.08
 
 # Timing repair after the tree
 set setup_margin 0.0

@@ -60,3 +60,11 @@ set route_adjustments {met1 0.20 met2 0.0 met3-met5 0.0}
 # pins took clkdlybuf4s50_1, whose output reached 0.250 ns at ss and 154.6 ps at tt after routing, and
 # a tighter slew bound for balancing (0.18 ns) left the two trees' means 0.228 ns apart
 set clock_register_leaf_sizes {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# The clusters and the routed balancing of the derivative's own trees, which the 80 MHz block's larger register
+# leaves, wider branches, trunks of 4 and routed balance buffers do not change
+set clock_leaf_limit 10
+set clock_leaf_span 120.0
+set clock_branch_span 500.0
+set clock_trunk_limit 3
+set clock_routed_gap 0

@@ -38,3 +38,11 @@ set clock_balance_delay_buffers {sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_h
 # A recorded miss still needs the routed database, GDS and views (keighley-trc plan, Release 1.4), so
 # no setup or hold slack on the global routes holds detailed routing back
 set route_slack_floor -1000.0
+
+# The clusters and the routed balancing of the grade's own trees, which the 80 MHz block's larger register
+# leaves, wider branches, trunks of 4 and routed balance buffers do not change
+set clock_leaf_limit 10
+set clock_leaf_span 120.0
+set clock_branch_span 500.0
+set clock_trunk_limit 3
+set clock_routed_gap 0
