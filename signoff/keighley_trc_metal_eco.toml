@@ -107,8 +107,10 @@ figure = "cells_moved"
 max = 0
 
 # Every net that the table changes is routed again, so the count of rerouted nets, kept in runs/signoff.csv,
-# is at least the 54 changed nets of the table generated for this stepping (build/metal_eco/connections.tsv)
+# is at least the 50 nets that the table generated for this stepping changes (build/metal_eco/connections.tsv;
+# build/metal_eco/rerouted.txt lists them beside the nets that the router moved aside, whose count follows the
+# layout)
 [[goal]]
 figure = "metal_nets_rerouted"
 value = "nets_rerouted"
-min = 54
+min = 50
