@@ -75,7 +75,7 @@ chip's clock tree must hold it.
 Each clock port feeds a tree that is built inside the block, five stages deep to every
 register (*keighley-trc plan*, sections Clock trees and Release 1.3). The insertion delay below
 is the clock arrival at the block's registers, from the port, on the extracted routed block of
-release 1.5 (``make clock-report``, runs/, record 30). The registers of the ``core_obs``
+release 1.5 (``make clock-report``, runs/, record 31). The registers of the ``core_obs``
 capture band are clocked a little before the rest of ``clk_core`` and are given apart. The SRAM
 clock pins sit behind clock gates and are clocked before the registers.
 
@@ -88,24 +88,25 @@ clock pins sit behind clock gates and are clocked before the registers.
      - ``clk_cfg`` min to max (ns)
      - SRAM clock pins (ns)
    * - ss_100C_1v60, max RC
-     - 2.546 to 3.043 (mean 2.788)
-     - 2.338 to 2.770 (mean 2.546)
-     - 2.329 to 3.153 (mean 2.772)
-     - 2.298 to 2.773
+     - 2.565 to 3.129 (mean 2.769)
+     - 2.379 to 2.620 (mean 2.554)
+     - 2.387 to 3.173 (mean 2.782)
+     - 2.351 to 2.926
    * - tt_025C_1v80, nominal RC
-     - 1.412 to 1.665 (mean 1.532)
-     - 1.286 to 1.516 (mean 1.397)
-     - 1.296 to 1.768 (mean 1.516)
-     - 1.238 to 1.491
+     - 1.412 to 1.762 (mean 1.530)
+     - 1.310 to 1.437 (mean 1.403)
+     - 1.306 to 1.780 (mean 1.517)
+     - 1.287 to 1.619
    * - ff_n40C_1v95, min RC
-     - 0.929 to 1.088 (mean 1.005)
-     - 0.851 to 0.995 (mean 0.921)
-     - 0.864 to 1.171 (mean 0.995)
-     - 0.799 to 0.966
+     - 0.917 to 1.149 (mean 0.997)
+     - 0.855 to 0.935 (mean 0.913)
+     - 0.861 to 1.176 (mean 0.993)
+     - 0.826 to 1.034
 
 The ``clk_core`` means include the capture band. The means of the two trees lie within
-0.02 ns of each other at every corner (``clk_core`` later by 0.017 ns at ss and tt and 0.010 ns
-at ff). The mean moves by 1.783 ns (``clk_core``) and 1.777 ns (``clk_cfg``) from ss to ff,
+0.02 ns of each other at every corner (``clk_core`` earlier by 0.013 ns at ss, later by
+0.013 ns at tt and 0.004 ns at ff). The mean moves by 1.772 ns (``clk_core``) and 1.789 ns
+(``clk_cfg``) from ss to ff,
 which the chip's own tree has to track. The chip's clock tree should treat each port as a sink
 with this delay behind it. The ECO revision and the metal revision keep the trees unchanged.
 Release 1.3 and 1.4 (commits 0b5d341 and 6213aca) had means of 2.776 and 2.719 ns at ss,
@@ -114,11 +115,11 @@ releases 1.1 and 1.2 (commits 9444084 and fcb6bfd) 2.643 and 2.596 ns, and relea
 
 The Liberty views carry the insertion delay in every arc from a clock port. For example the
 arc from ``clk_core`` to ``core_halt`` in the slow view (``keighley_trc_slow.lib``) of release
-1.5 gives a rise delay of 3.905 ns at a clock slew of 0 ns and the smallest load (1.2 fF), of
+1.5 gives a rise delay of 3.877 ns at a clock slew of 0 ns and the smallest load (1.2 fF), of
 which about 2.8 ns is the tree and the rest the flip-flop and the output buffer (release 1.3:
 3.580 ns, release 1.1: 3.463 ns, release 1.0: 4.154 ns). The views are written with the
 extracted parasitics read ahead of the constraints, as sign-off reads them (runs/, records 12
-and 30):
+and 31):
 
 .. code-block:: text
 
@@ -128,7 +129,7 @@ and 30):
        related_pin : "clk_core";
        timing_type : rising_edge;
        cell_rise(template_5) {
-         values("3.90547,4.32821,5.12895,7.42508", ...
+         values("3.87709,4.29976,5.10042,7.3971", ...
 
 Both clocks are constrained with a 50% duty cycle. The read data of the buffer macros are
 captured half a ``clk_core`` cycle after its falling edge, so a large duty-cycle error at

@@ -528,11 +528,11 @@ Structure
      * - Trunk
        - ``clkbuf_16``, drawn 80% of the way from its branches to the root
        - branch buffers
-       - at most 3, within 1,500 um
+       - at most 4, within 1,500 um
      * - Branch
        - ``clkbuf_16``
        - twig buffers, bank clock gates and SRAM clock gates
-       - at most 6, within 500 um
+       - at most 6, within 700 um
      * - Twig, or bank clock gate
        - ``clkbuf_16``, or a copy of the gate as ``sdlclkp_4``
        - leaf buffers
@@ -540,7 +540,7 @@ Structure
      * - Leaf
        - ``clkbuf_16`` above 12 registers, ``clkbuf_8`` up to 12
        - registers, spare flip-flops
-       - at most 10 registers within 120 um, or 20 registers within 200 um behind a bank gate
+       - at most 12 registers within 140 um, or 20 registers within 200 um behind a bank gate
 
   Each stage's loads are cut into clusters across the longer side of their bounding box, in
   the ratio of the clusters needed on either side, until every cluster meets the stage's
@@ -555,7 +555,9 @@ Structure
   clock gates stay in the 1.0 position beside their pins, because a gate west of the column
   would put 650 um of wire on a ``clk1`` pin, and hang on branches, so each SRAM clock pin is
   four stages and its gate from the port and is clocked a little before the registers, which
-  helps hold at the SRAM inputs and the half-cycle read path. Trunks stand near the root, so
+  helps hold at the SRAM inputs and the half-cycle read path. North of the logic the SRAM
+  gates of one side lie about 470 um apart, so a branch span under that gives each of them a
+  branch of its own. Trunks stand near the root, so
   the root net stays short and each long way to a distant group of branches is a net of its
   own. Spare flip-flops sit on the root net of their clock before the tree is built and so
   join ungated leaves.
@@ -573,7 +575,9 @@ Balance
   in front of it, sized toward the mean, where that brings it closer. The earlier tree is then delayed at its root by
   balance buffers while each brings the means at least 10 ps closer. The global route stage sizes
   the stages and the balance buffers again on the global routes, and the first repair round after
-  detailed routing does so once more on the parasitics extracted as sign-off extracts them. Every
+  detailed routing does so once more on the parasitics extracted as sign-off extracts them. A
+  resize moves a tree by a few tens of ps only, so where the means still lie more than 0.08 ns
+  apart at ss that round adds one more balance buffer at the earlier tree's port. Every
   tree cell is dont_touch, so timing repair keeps the sizes.
 
 Estimate
@@ -1525,22 +1529,28 @@ Mended stepping
   on met2 and no ``clkdlybuf4s50_1`` on its register leaves, whose slow output gave 154.6 ps of
   clock pin slew at tt near the south pins. The metal change's description names the nets and gates of the new netlist, found by
   function, and takes its spares near the registers that each function serves in the new
-  layout (see `Release 1.2: a metal-only revision`_). The 83.2 MHz ECO needs no repair. The
-  digests of the new netlist, the base and 83.2 MHz DEFs, the metal revision's DEF and
+  layout (see `Release 1.2: a metal-only revision`_). On the new placement the base's trees
+  drew 9.99 mW and the block 60.51 mW, over release 1.3's 9.48 and 59.54 mW, so the base's
+  trees take register leaves of 12 within 140 um, branches within 700 um and trunks of up to
+  4, and the first repair round after routing adds a balance buffer where the trees' means lie
+  more than 0.08 ns apart (see `Clock trees`_, and runs/, record 31). The grade and the
+  derivative keep their own trees of release 1.5's first build. The 83.2 MHz ECO needs no
+  repair. The digests of the new netlist, the base and 83.2 MHz DEFs, the metal revision's DEF and
   version-2 netlist and the grade's DEF are in ``runs/release-1.5-*.sha256``, written by their
   generators from the build; those of releases 1.1, 1.3 and 1.4 stay in runs/ as their record,
   and each of those releases builds from its own commit. Each digest check is seen to fail
   once on a layout with one cell moved by a site or a netlist with one gate a size larger.
 
 Result
-  Sign-off with ``--record`` on the mended stepping (runs/, record 30) gives SIGNOFF PASS on
-  the base (+0.352 ns setup at ss, +0.051 ns hold at ff, 60.51 mW), the 83.2 MHz ECO
-  (+0.184 ns, 62.12 mW), the metal ECO (+0.183 ns) and the grade (+0.023 ns, 75.32 mW against
-  its 78.0 mW goal). The derivative routes in 3.841 mm2 with no overflow and meets every goal
-  of the table above but power: setup +0.602 ns at ss, hold +0.283 ns at ss and +0.051 ns at
-  ff, IR drop 0.159%, DRC and LVS clean, 1,400 pF of decap and every register within 92.2 um of
-  a spare cluster. Its power of 60.71 mW stands in ``signoff/pending``, so its sign-off gives
-  SIGNOFF OPEN. The locked limit is release 1.3's base figure, and the mended base draws
-  60.51 mW, so the derivative stands 0.20 mW above its own base. The 3.7 mm2 aim is missed,
+  Sign-off with ``--record`` gives SIGNOFF PASS on the base (+0.786 ns setup at ss, +0.049 ns
+  hold at ff, 59.47 mW), the 83.2 MHz ECO (+0.306 ns, 61.04 mW) and the metal ECO
+  (+0.306 ns, 61.04 mW) on the layout of runs/, record 31, and on the grade (+0.023 ns, 75.32 mW
+  against its 78.0 mW goal; record 30). The derivative routes in 3.841 mm2 with no overflow and
+  meets every goal of the table above but power: setup +0.602 ns at ss, hold +0.283 ns at ss and
+  +0.051 ns at ff, IR drop 0.159%, DRC and LVS clean, 1,400 pF of decap and every register within
+  92.2 um of a spare cluster (record 30). Its power of 60.71 mW stands in ``signoff/pending``, so
+  its sign-off gives SIGNOFF OPEN. Against the base of record 30, which had the same netlist and
+  trees, its repair buffers on the nets that cross the inner column draw 0.40 mW more and its
+  data logic 0.16 mW more, while its trees draw 0.38 mW less. The 3.7 mm2 aim is missed,
   for the reasons given under Trial and fixes. ``make release`` from a clean checkout has not
   yet been run for release 1.5.

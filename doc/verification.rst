@@ -256,7 +256,7 @@ write to the same row, now fail the ``readback`` run on the SRAM model's unknown
 Mutants 100 and 5, which clear ``core_halt`` one cycle late when a capture ends, now fail the
 disable sweep of the ``halts`` run.
 
-Each level's sign-off in record 30 ran the gate-level runs (``gatesim``) on its synthesized
-and routed netlists and passed them. ``make xcheck`` passed its three cases, and ``make
-scan-shift`` passed all 16 chains on the routed netlists of the base, the 83.2 MHz revision
-and the metal revision (runs/, record 30).
+Each level's last sign-off (records 30 and 31) ran the gate-level runs (``gatesim``) on its
+synthesized and routed netlists and passed them. ``make xcheck`` passed its three cases, and
+``make scan-shift`` passed all 16 chains on the routed netlists of the base, the 83.2 MHz
+revision and the metal revision (runs/, record 31).

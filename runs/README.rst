@@ -338,3 +338,15 @@ otherwise. Before the clock tree, clocks are ideal.
      - 0
      - 21,480 synthesized, 28,452 placed (base)
      - as runs 26 and 28
+   * - `31 <31-release-1.5-power.rst>`_
+     - 7a1fc07
+     - the base's trees with larger leaves, wider branches, trunks of 4 and a balance buffer
+       added after routing: seven builds, then the base, ECO and metal ECO laid out again and
+       signed off with --record (SIGNOFF PASS); 59.47 mW, trees 8.88 mW
+     - +0.786 (base), +0.306 (ECO), +0.306 (metal ECO)
+     - 0.00
+     - +0.257 to +0.258 (ss), +0.049 (ff), base to metal ECO
+     - 0
+     - 0
+     - 21,480 synthesized, 28,376 placed (base)
+     - as runs 26 and 28

@@ -21,14 +21,19 @@ arm, and the least length of `rst_cfg_n` is 5 `clk_cfg` cycles (`doc/interface.r
 and resets). The mended RTL gives a new synthesized netlist (21,480 cells), so every level is
 laid out again from it with the flow of release 1.4, bank clock leaves cut at 200 um instead
 of 260 um (a wider leaf reached 165 ps of clock pin slew at tt), and the metal change's
-description resolved against the new netlist and layout (21 spares in 8 clusters). The 83.2 MHz
-ECO again needs no repair. The five levels' digests are in `runs/release-1.5-*.sha256`;
-those of releases 1.1, 1.3 and 1.4 stay in runs/ as their record, and each of those releases
-builds from its own commit (9444084, 0b5d341, 6213aca), with the scripts and the metal
-description of that commit. Sign-off with `--record` (run 30) gave SIGNOFF PASS on the base,
-the 83.2 MHz ECO, the metal ECO and the 100 MHz grade, and SIGNOFF OPEN on the derivative,
-whose power misses its locked limit. `make release` from a clean checkout has not been run for
-release 1.5 yet, so release 1.4 is the latest release.
+description resolved against the new netlist and layout (21 spares in 8 clusters). On the new
+placement the base's trees take register leaves of 12 within 140 um, branches within 700 um
+and trunks of up to 4, and a balance buffer is added after routing where the two trees lie
+more than 0.08 ns apart, so that the base draws 59.47 mW with 8.88 mW in its trees, under
+release 1.3's 59.54 and 9.48 mW (runs/, record 31). The grade and the derivative keep their
+own trees. The 83.2 MHz ECO again needs no repair. The five levels' digests are in
+`runs/release-1.5-*.sha256`; those of releases 1.1, 1.3 and 1.4 stay in runs/ as their record,
+and each of those releases builds from its own commit (9444084, 0b5d341, 6213aca), with the
+scripts and the metal description of that commit. Sign-off with `--record` gave SIGNOFF PASS on
+the base, the 83.2 MHz ECO and the metal ECO (run 31) and on the 100 MHz grade (run 30), and
+SIGNOFF OPEN on the derivative (run 30), whose power misses its locked limit. `make release`
+from a clean checkout has not been run for release 1.5 yet, so release 1.4 is the latest
+release.
 
 The fifth level is the compact derivative `keighley_trc_compact`: the 80 MHz block's
 synthesized netlist laid out again with the SRAMs in two columns of four along the east edge
@@ -41,10 +46,8 @@ groups under the logic band (runs/, record 27), keeps no global-route reserve on
 `clkdlybuf4s50_1` on its register leaves (record 30).
 
 **The derivative is not signed off.** Its power at the workload is 60.71 mW against its locked
-limit of 59.54 mW, which is release 1.3's base figure. The mended base itself draws 60.51 mW, so
-the limit no longer holds the derivative to its own base; the miss stands in `signoff/pending`
-with that reason, and the derivative's sign-off gives SIGNOFF OPEN. Every other goal of the
-derivative is met.
+limit of 59.54 mW. The miss stands in `signoff/pending` with its cause, and the derivative's
+sign-off gives SIGNOFF OPEN. Every other goal of the derivative is met.
 
 | Goal of the compact derivative | Goal | Derivative (run 30) | Result |
 |---|---|---|---|
@@ -52,7 +55,7 @@ derivative is met.
 | Hold at ss and ff, both modes | slack >= 0 | +0.283 ns, +0.051 ns | met |
 | Die area | at most 3.9 mm2, aiming at 3.7 mm2 | 3,841,284 um2 (1,961.44 x 1,958.40 um) | met; aim missed |
 | Global-route overflow; DRC, LVS | none; clean | 0 tracks; clean (DRC 1,273 s, LVS 797 s) | met |
-| Power at the workload (sign-off `power_mw`) | at most 59.54 mW, aiming at 58.5 mW | 60.706 mW (the mended base 60.509 mW) | missed, pending |
+| Power at the workload (sign-off `power_mw`) | at most 59.54 mW, aiming at 58.5 mW | 60.706 mW | missed, pending |
 | Static IR drop per rail, macros at 2.5 mW | at most 3% | 0.159% (2.87 mV) | met |
 | Ports and directions; pin edges, layers and order; macro masters and count | the 80 MHz block's | equal (`make compact-compare`) | met |
 | Each macro's bank and slice by row and column | as planned | as planned | met |
@@ -62,9 +65,11 @@ derivative is met.
 
 The 3.7 mm2 aim is missed: a die of 3.80 mm2 left 2 tracks of overflow in the logic band, one of
 3.75 mm2 had no room for compact spare clusters, and one of 3.70 mm2 overflowed by 3,769 tracks
-(record 27). Against the mended base the derivative draws 0.20 mW more: its trees draw
-0.38 mW less, while the repair buffers on the nets that cross the inner column to the outer one
-draw 0.40 mW more and the data logic 0.16 mW more (record 30).
+(record 27). The power is missed because of the derivative's floorplan: against the base of
+record 30, which had the same netlist and the same trees, the repair buffers on the nets that
+cross the inner column to the outer one draw 0.40 mW more and the data logic 0.16 mW more,
+while the trees draw 0.38 mW less. Three attempts on release 1.1's netlist missed it as well
+(record 27). The base's tree clusters of record 31 have not been tried on the derivative.
 
 <img src="runs/30-compact-routed.png" alt="routed layout of the compact derivative" height="400"> <img src="runs/27-trial-congestion.png" alt="routing congestion of the first trial placement" height="400">
 
@@ -116,51 +121,56 @@ Release 1.2 is commit fcb6bfd (run 19), release 1.1 is commit 9444084 (run 17), 
 is commit 59d216b (runs 09 and 13). Each builds from its own commit; release 1.4 rebuilds
 release 1.3's three levels unchanged.
 
-| Goal of release 1.3 | 1.2 | Goal | 1.3 | Result |
-|---|---|---|---|---|
-| Base power at the workload (sign-off `power_mw`) | 60.86 mW | at most 59.0 mW | 59.54 mW | missed |
-| Tree power (tree cells by name) | 10.44 mW | at most 9.0 mW | 9.48 mW | missed |
-| Skew at ss outside the capture band, `clk_core`, `clk_cfg` | 0.510, 0.454 ns | at most 0.40 ns | 0.448, 0.673 ns | missed |
-| Capture band against its clock's mean at ss | at the mean | stated, measured | -0.185 ns (aim 0.25 ns early) | measured |
-| Mean insertion delay at ss, `clk_core`, `clk_cfg` | 2.643, 2.596 ns | at most 2.9 ns | 2.776, 2.719 ns | met |
-| The two trees' means at ss, tt, ff | within 0.06 ns | within 0.1 ns | 0.056, 0.040, 0.018 ns | met |
-| Hold buffers | 514 | at most 350 | 481 | missed |
-| Instances touched by the 83.2 MHz ECO | 0 | at most 3% | 0 of 28,707 | met |
+| Goal of release 1.3 | 1.2 | Goal | 1.3 | 1.5 (run 31) | Result in 1.3; in 1.5 |
+|---|---|---|---|---|---|
+| Base power at the workload (sign-off `power_mw`) | 60.86 mW | at most 59.0 mW | 59.54 mW | 59.47 mW | missed; missed |
+| Tree power (tree cells by name) | 10.44 mW | at most 9.0 mW | 9.48 mW | 8.88 mW | missed; met |
+| Skew at ss outside the capture band, `clk_core`, `clk_cfg` | 0.510, 0.454 ns | at most 0.40 ns | 0.448, 0.673 ns | 0.565, 0.785 ns | missed; missed |
+| Capture band against its clock's mean at ss | at the mean | stated, measured | -0.185 ns (aim 0.25 ns early) | -0.215 ns | measured; measured |
+| Mean insertion delay at ss, `clk_core`, `clk_cfg` | 2.643, 2.596 ns | at most 2.9 ns | 2.776, 2.719 ns | 2.769, 2.782 ns | met; met |
+| The two trees' means at ss, tt, ff | within 0.06 ns | within 0.1 ns | 0.056, 0.040, 0.018 ns | 0.013, 0.013, 0.004 ns | met; met |
+| Hold buffers | 514 | at most 350 | 481 | 453 | missed; missed |
+| Instances touched by the 83.2 MHz ECO | 0 | at most 3% | 0 of 28,707 | 0 of 28,376 | met; met |
 
-The missed goals, with their best figures and causes (runs/, records 21 and 22): the tree power
+The missed goals, with their best figures and causes (runs/, records 21, 22 and 31): the tree power
 is bounded by the balancing aim, which the insertion delay goal holds, and by the register clock
-pins' 1.745 mW; the best build reached 9.24 mW and 59.32 mW with 0.05 ns more skew. The skew of
-`clk_core` met the goal (0.398 ns) in a build that drew 0.35 mW more; `clk_cfg`'s skew comes
-from the register banks' gated leaves, which arrive last behind their clock gates. 146 of the
-hold buffers end at the event counters, on paths from `clk_cfg` bank registers through one gate
-where the check between the clocks carries 0.15 ns of uncertainty. Nineteen builds tried
-leaf size, balancing aim, band structure, clock delay buffers and stage slew (record 21).
+pins' 1.745 mW; release 1.3's best build reached 9.24 mW and 59.32 mW with 0.05 ns more skew.
+The skew of `clk_core` met the goal (0.398 ns) in a build that drew 0.35 mW more; `clk_cfg`'s
+skew comes from the register banks' gated leaves, which arrive last behind their clock gates.
+146 of the hold buffers end at the event counters, on paths from `clk_cfg` bank registers
+through one gate where the check between the clocks carries 0.15 ns of uncertainty. Nineteen
+builds tried leaf size, balancing aim, band structure, clock delay buffers and stage slew
+(record 21). On release 1.5's placement the trees meet their goal with larger leaves and fewer
+upper stages, while the block stays 0.47 mW over its goal: its repair buffers draw 0.34 mW more
+than release 1.3's, mostly on the comparator inputs, which the new synthesis placed further
+apart. Leaves of 16 registers met the skew goal for `clk_core` (0.372 ns) but needed 595 hold
+buffers, so leaves of 12 were kept (record 31).
 
 | Target | Limit | Base | 83.2 MHz ECO | Metal ECO | 100 MHz grade | Compact derivative | 1.4 base, ECO, metal ECO, grade | Runs |
 |---|---|---|---|---|---|---|---|---|
-| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO; 10 and 20 ns for the grade | 12.5, 25 ns | 12.02, 24.04 ns | 12.02, 24.04 ns | 10, 20 ns | 12.5, 25 ns | same | 30 |
-| Setup at ss_100C_1v60 with OCV | slack >= 0 | +0.352 ns, TNS 0 | +0.184 ns, TNS 0 | +0.183 ns, TNS 0 | +0.023 ns, TNS 0 | +0.602 ns, TNS 0 | +1.290, +0.899, +0.901, +0.081 ns | 26, 30 |
-| Hold at ss, at ff | slack >= 0 | +0.273, +0.051 ns | +0.273, +0.051 ns | +0.273, +0.048 ns | +0.276, +0.051 ns | +0.283, +0.051 ns | +0.333, +0.049; metal +0.050; grade +0.290, +0.052 ns | 26, 30 |
-| Cells added, removed, resized or moved | 0 for the metal ECO; at most 3% for the timing ECO | | 0 of 28,452 | 0, 0, 0, 0; 54 nets rerouted | | | 0 of 28,707; metal 62 nets | 26, 30 |
-| Layers below `mcon` against the 83.2 MHz revision | equal | | | equal (25 layers) | | | equal | 26, 30 |
-| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | 45.9% placed, 45.8% routed | same | same cells | 45.93% routed | 69.3% routed (goal 69%) | 45.8% routed; grade 45.96% | 26, 30 |
-| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | same | 3,841,284 um2 (limit 3,900,000) | same | 30 |
-| Static IR drop per rail | 3% | 0.072% (1.30 mV) | 0.075% (1.35 mV) | 0.075% (1.35 mV) | 0.089% (1.59 mV), SRAMs at 3.125 mW | 0.159% (2.87 mV) | 0.070%, 0.073%, 0.073%, 0.0925% | 26, 30 |
-| Power, full-rate workload | none; at most 78.0 mW for the grade, 59.54 mW for the derivative | 60.51 mW | 62.12 mW | 62.13 mW | 75.32 mW | 60.71 mW (limit 59.54 mW, missed) | 59.54, 61.11, 61.12, 76.39 mW | 26, 30 |
-| Decap, spare cells | none | 1,399.99 pF; 86 clusters of 8 spares | same | 21 of 688 spares in use | 1,400.01 pF; 90 clusters, none in use | 1,399.99 pF; 89 clusters, none in use | 1,400 pF; 94 clusters, metal 23 in use | 26, 30 |
-| DRC, LVS, antennas | clean | clean (DRC 2,386 s, LVS 1,515 s) | clean (2,503 s, 1,548 s) | clean (2,465 s, 1,586 s) | clean (2,519 s, 1,388 s) | clean (1,273 s, 797 s) | clean | 26, 30 |
-| Clock pin slew at tt | 150 ps | 140.2 ps | same | same | 133.9 ps | 146.2 ps | 131.97 to 142 ps | 26, 30 |
-| Sustained trace rate | 1.0 record per cycle | 1.0 | same RTL | 1.0 | 1.0 | same RTL | 1.0 | 30 |
-| Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | same RTL | same | same RTL | same RTL | same | 30 |
-| Size | 46,000 cells | 21,480 after synthesis | same netlist | 21,481 after synthesis of version 2 | 21,532 after synthesis at 10 ns | the base's netlist | 21,467; version 2 21,443; grade 21,477 | 26, 30 |
+| Period of `clk_core`, `clk_cfg` | 12.5 and 25 ns; 12.02 and 24.04 ns after ECO; 10 and 20 ns for the grade | 12.5, 25 ns | 12.02, 24.04 ns | 12.02, 24.04 ns | 10, 20 ns | 12.5, 25 ns | same | 30, 31 |
+| Setup at ss_100C_1v60 with OCV | slack >= 0 | +0.786 ns, TNS 0 | +0.306 ns, TNS 0 | +0.306 ns, TNS 0 | +0.023 ns, TNS 0 | +0.602 ns, TNS 0 | +1.290, +0.899, +0.901, +0.081 ns | 26, 30, 31 |
+| Hold at ss, at ff | slack >= 0 | +0.257, +0.049 ns | +0.257, +0.049 ns | +0.258, +0.049 ns | +0.276, +0.051 ns | +0.283, +0.051 ns | +0.333, +0.049; metal +0.050; grade +0.290, +0.052 ns | 26, 30, 31 |
+| Cells added, removed, resized or moved | 0 for the metal ECO; at most 3% for the timing ECO | | 0 of 28,376 | 0, 0, 0, 0; 53 nets rerouted | | | 0 of 28,707; metal 62 nets | 26, 31 |
+| Layers below `mcon` against the 83.2 MHz revision | equal | | | equal (25 layers) | | | equal | 26, 31 |
+| Utilization (cells, taps and macros over the core; decap and fill left out) | 45% | 45.6% stitched, 45.8% routed | same | same cells | 45.93% routed | 69.3% routed (goal 69%) | 45.8% routed; grade 45.96% | 26, 30, 31 |
+| Die area | at most 5,868,000 um2 | 5,867,703 um2 | same | same | same | 3,841,284 um2 (limit 3,900,000) | same | 30, 31 |
+| Static IR drop per rail | 3% | 0.071% (1.28 mV) | 0.073% (1.32 mV) | 0.073% (1.32 mV) | 0.089% (1.59 mV), SRAMs at 3.125 mW | 0.159% (2.87 mV) | 0.070%, 0.073%, 0.073%, 0.0925% | 26, 30, 31 |
+| Power, full-rate workload | none; at most 78.0 mW for the grade, 59.54 mW for the derivative | 59.47 mW | 61.04 mW | 61.04 mW | 75.32 mW | 60.71 mW (limit 59.54 mW, missed) | 59.54, 61.11, 61.12, 76.39 mW | 26, 30, 31 |
+| Decap, spare cells | none | 1,400.01 pF; 86 clusters of 8 spares | same | 21 of 688 spares in use | 1,400.01 pF; 90 clusters, none in use | 1,399.99 pF; 89 clusters, none in use | 1,400 pF; 94 clusters, metal 23 in use | 26, 30, 31 |
+| DRC, LVS, antennas | clean | clean (DRC 2,027 s, LVS 1,243 s) | clean (2,021 s, 1,283 s) | clean (1,987 s, 1,185 s) | clean (2,519 s, 1,388 s) | clean (1,273 s, 797 s) | clean | 26, 30, 31 |
+| Clock pin slew at tt | 150 ps | 130.2 ps | same | same | 133.9 ps | 146.2 ps | 131.97 to 142 ps | 26, 30, 31 |
+| Sustained trace rate | 1.0 record per cycle | 1.0 | same RTL | 1.0 | 1.0 | same RTL | 1.0 | 30, 31 |
+| Halt latency | at most 5 cycles | 4 through a comparator or counter, 3 through `xtrig_in` | same RTL | same | same RTL | same RTL | same | 30, 31 |
+| Size | 46,000 cells | 21,480 after synthesis | same netlist | 21,481 after synthesis of version 2 | 21,532 after synthesis at 10 ns | the base's netlist | 21,467; version 2 21,443; grade 21,477 | 26, 30, 31 |
 
 Mutant draws: on version 1 the default draw and draw 2 catch 30 of 30 mutants and 20 of 20
 control mutants, and draw 3 catches 30 of 30 and 19 of 20; version 2 gives the same counts in
 each draw. The survivor is explained in `doc/verification.rst`. Each level's sign-off runs the
 default draw on its RTL: 30 of 30 and 20 of 20, with 473 of 473 lines (475 in version 2) and 190 of 191 branches
-covered (run 30).
+covered (runs 30 and 31).
 
-<img src="runs/30-routed.png" alt="routed layout of release 1.5" height="400"> <img src="runs/30-metal-change.png" alt="the nets of the metal change" height="400"> <img src="runs/30-grade-routed.png" alt="routed layout of the 100 MHz grade" height="400">
+<img src="runs/31-routed.png" alt="routed layout of release 1.5" height="400"> <img src="runs/31-metal-change.png" alt="the nets of the metal change" height="400"> <img src="runs/30-grade-routed.png" alt="routed layout of the 100 MHz grade" height="400">
 
 ## Using it
 
