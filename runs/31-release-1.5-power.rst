@@ -73,15 +73,16 @@ column, and the 32 branches needed 11 trunks of 3, whose nets ran 19.7 mm (half 
 from beside the root against 16.0 mm in release 1.4. So the trees, which the flow controls,
 were changed, and the placement was not.
 
-A model of the tree stages in Python, with the same bisection and centroids over the stitched
-placement's leaf and gate positions, gave the wire of the upper stages for other limits before
-any build (spanning-tree length, um):
+A model of the tree stages in Python, with the same bisection and centroids over build A's
+register and gate positions, gave the tree's wire for other limits before the later builds
+(rectilinear spanning-tree length of each cluster, um). It was a one-off script and is not
+kept in the repository:
 
 .. list-table::
    :header-rows: 1
 
    * - Leaves; twigs; branches; trunks
-     - Upper-stage wire
+     - Wire above the leaves
      - Leaves, twigs, branches, trunks
    * - 10 within 120; 8 within 350; 6 within 500; 3 (record 30)
      - 46,700
@@ -347,6 +348,9 @@ comparison, and every digest check with its broken copy, against the new
 ``runs/release-1.5-layouts.sha256`` and ``runs/release-1.5-metal.sha256`` and the grade's
 unchanged digest. The grade's and the derivative's own checks were not run again, since their
 routed DEFs are those of record 30.
+
+``.ci/run`` with an empty HOME on a clean clone of commit ad5dabf passed in 885 s, including the
+derivative's early check on its stitched DEF.
 
 What failed or went unchecked
 -----------------------------

@@ -182,7 +182,7 @@ flow scripts' platforms.
 | Command | What it does |
 |---|---|
 | `make test` | The test command: sign-off's lock, design, bench, coverage and mutant checks on the RTL of both versions, with the other two mutant draws of version 2 |
-| `make ci` | `make test`, then synthesis through placement with the floorplan, equivalence and early sign-off checks, the early sign-off check on the grade's synthesized netlist, and the derivative through scan stitching with its floorplan check, that check's failure on a broken floorplan, and the early sign-off check on its stitched DEF (CI time in run 30) |
+| `make ci` | `make test`, then synthesis through placement with the floorplan, equivalence and early sign-off checks, the early sign-off check on the grade's synthesized netlist, and the derivative through scan stitching with its floorplan check, that check's failure on a broken floorplan, and the early sign-off check on its stitched DEF (CI time in run 31) |
 | `make place` | Synthesis, floorplan, pins, power grid, scan flop swap and placement into `build/` |
 | `make route`, `make gds`, `make views` | The base to the routed database, its GDS, and its abstract, netlist, SDC, SPEF and Liberty |
 | `make eco` | The timing ECO rounds at 12.02 ns on the routed base, and the ECO's GDS and views |
