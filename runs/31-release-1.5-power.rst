@@ -67,9 +67,9 @@ Release 1.4's base was rebuilt from commit 6213aca (its routed DEF equal to
 
 The new synthesis placed comparators 0, 1, 4 and 5 about 150 um further east (median x 540 to
 600 um against at most 460 um), so the comparator inputs' nets and their buffers grew. In the
-upper stages of ``clk_core`` the 500 um branch span gave 11 branches of one load each, most of
-them SRAM clock gates north of the logic, which lie about 470 um apart along each side of the
-column, and the 32 branches needed 11 trunks of 3, whose nets ran 19.7 mm (half perimeter)
+upper stages of ``clk_core`` the 500 um branch span gave 11 branches of one load each, 7 of
+them SRAM clock gates and 5 of those north of the logic, where the gates lie about 470 um apart
+along each side of the column, and the 32 branches needed 11 trunks of 3, whose nets ran 19.7 mm (half perimeter)
 from beside the root against 16.0 mm in release 1.4. So the trees, which the flow controls,
 were changed, and the placement was not.
 
@@ -274,7 +274,9 @@ Power by class after the change (mW):
      - 60.509
      - 59.470
 
-The ``clk_core`` trunks now draw 0.588 mW (5 cells), the branches 0.737 mW (19), the twigs
+Two branches of one load are left, one of them an SRAM clock gate south of the logic, and the
+trunk nets run 9.7 mm (half perimeter at the tree stage). The ``clk_core`` trunks now draw
+0.588 mW (5 cells), the branches 0.737 mW (19), the twigs
 1.291 mW (61) and the leaves 4.472 mW (312), of which 1.769 mW inside the leaf buffers against
 1.920 mW for 383 leaves.
 
